@@ -12,6 +12,7 @@ export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(FLOW_
 export SYNTH_HDL_FRONTEND  = slang
 # The winner search of the connection mapper unrolls past slang's default limit.
 export SYNTH_SLANG_ARGS    = --unroll-limit=100000
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
 export MCTF_SDC            = $(SDC_FILE)
 export MCTF_FLOW_DIR       = $(FLOW_DIR)
