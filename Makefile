@@ -60,16 +60,24 @@ gds: final
 	$(ORFS) gds DONT_USE_CELLS='$(DONT_USE)'
 
 # One session a corner, so that the fast view never carries the slow corner's
-# clock-to-output times. The LEF comes from our own script, which keeps the
-# reserved M7 tracks open.
+# clock-to-output times, and from a copy of the final SDC without
+# set_driving_cell, which write_timing_model would count into every arc of
+# the clock port. The views' stage (6_views) links the final database and
+# parasitics. The LEF comes from our own script, which keeps the reserved M7
+# tracks open.
 views: final
 	mkdir -p $(WORK_HOME)/views
-	$(ORFS) do-generate_abstract CORNERS=slow DONT_USE_CELLS='$(DONT_USE)'
+	ln -sf 6_final.odb $(RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(RESULTS)/6_views.spef
+	grep -v '^set_driving_cell ' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	! grep -q driving_cell $(RESULTS)/6_views.sdc
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow DONT_USE_CELLS='$(DONT_USE)'
 	cp $(RESULTS)/mctf_slow.lib $(WORK_HOME)/views/
-	$(ORFS) do-generate_abstract CORNERS=fast DONT_USE_CELLS='$(DONT_USE)'
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast DONT_USE_CELLS='$(DONT_USE)'
 	cp $(RESULTS)/mctf_fast.lib $(WORK_HOME)/views/
 	RESULTS_DIR=$(RESULTS) MCTF_VIEWS_DIR=$(WORK_HOME)/views openroad -no_init -exit flow/abstract_lef.tcl
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds constraints/func.sdc constraints/shift.sdc $(WORK_HOME)/views/
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_views.sdc \
+		constraints/func.sdc constraints/shift.sdc $(WORK_HOME)/views/
 
 signoff-early: place
 	signoff run signoff/mctf.toml --early $(RESULTS)/3_place.odb --out build/signoff-early

@@ -90,6 +90,8 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 5
 # At most this many registers behind one copy of a clock gate (gate_split.tcl)
 export MCTF_GATE_SINKS        = 128
+export MCTF_CLOCK_FAR_UM      = 60
+export MCTF_CLOCK_FAR_BUFFER  = BUFx6f_ASAP7_75t_L
 # Buffers put ahead of the early gate copies (gate_balance.tcl)
 export MCTF_BALANCE_BUFFER    = BUFx2_ASAP7_75t_L
 export MCTF_BALANCE_STEP      = 18
@@ -102,6 +104,7 @@ export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20
 export MCTF_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MCTF_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
+export MCTF_ECO_THREADS     = 8
 
 # Reports
 export SKIP_REPORT_METRICS = 1

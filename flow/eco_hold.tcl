@@ -187,8 +187,21 @@ foreach name $slew_nets {
 }
 puts "eco: $slew_buffers slew buffers added"
 
-# Legalize, then reroute every net that lost a pin or whose cell moved
+# Legalize the new cells only: every cell that was there before is locked
+# while the placer runs. Left free (run 10), the placer shifted neighbours
+# too, 497 nets had to be rerouted, and the router found a pin of an
+# untouched neighbour without access (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $added { $inst setPlacementStatus PLACED }
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -211,7 +224,27 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# The router's pass over the whole die holds about as much memory as the
+# first detailed route, so its thread count is pinned apart from the flow's.
+# A pin without an access point (DRT-1231) stops the router; the wires of
+# that pin's net are then destroyed too and the route is run again.
+set_thread_count $::env(MCTF_ECO_THREADS)
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed after $attempt attempts: $message"
+  }
+  foreach {match pin_name} $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} { error "eco: router names pin $pin_name, which is not in the design" }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: wires of [$net getName] destroyed for pin $pin_name, route run again"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -254,15 +254,27 @@ def m7_shapes(block, layer):
 
 
 def wire_shapes(wire):
+    """Every routed segment and via box of a wire, with its layer's name.
+
+    The wire is walked path by path (dbWirePathItr): dbWire.getShape takes
+    the index of a shape's first opcode, not a running count, and stops the
+    program on any other index."""
     shapes = []
-    for index in range(wire.count()):
-        shape = odb.dbShape()
-        wire.getShape(index, shape)
-        if shape.isVia():
-            for box in odb.dbShape_getViaBoxes(shape):
-                shapes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-        else:
-            shapes.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                for box in odb.dbShape_getViaBoxes(shape):
+                    shapes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            else:
+                if item.layer is None:
+                    fail(f"wire of {wire.getNet().getName()}: a segment without a layer")
+                    continue
+                shapes.append((item.layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return shapes
 
 
