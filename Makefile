@@ -41,15 +41,21 @@ route: grt
 
 # Hold ECO on the routed database. Its result takes the routed database's
 # place, so that the finishing stage starts from it; the database before the
-# ECO is kept beside it.
+# ECO is kept beside it. Should the ECO fail, the routed database goes on
+# unchanged so that the sign-off still gives its verdict, 5_eco.failed says
+# so, and `make signoff` fails at its end.
 eco: route
 	if [ ! -f $(RESULTS)/5_eco.done ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/5_eco.done ] || \
 	   [ flow/eco_hold.tcl -nt $(RESULTS)/5_eco.done ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCTF_ECO_STEP=setup DONT_USE_CELLS='$(DONT_USE)' && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCTF_ECO_STEP=hold DONT_USE_CELLS='$(DONT_USE)' && \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb && \
-	  cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb && \
-	  cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc && \
+	  rm -f $(RESULTS)/5_eco.failed; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCTF_ECO_STEP=setup DONT_USE_CELLS='$(DONT_USE)' && \
+	     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCTF_ECO_STEP=hold DONT_USE_CELLS='$(DONT_USE)'; then \
+	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb && \
+	    cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb && \
+	    cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc || exit 1; \
+	  else \
+	    echo "eco: FAILED; the routed database goes on without the ECO" | tee $(RESULTS)/5_eco.failed; \
+	  fi; \
 	  touch $(RESULTS)/5_eco.done; \
 	fi
 
@@ -112,14 +118,18 @@ ci:
 # Everything from a clean checkout to GDS, then the whole sign-off run and
 # the project's own checks on the final database. Every check runs even when
 # an earlier one fails; the target fails if any did.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv,
+# against which later runs are judged.
 FINAL_ODB := $(RESULTS)/6_final.odb
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/mctf.toml --out build/signoff || status=1; \
+	signoff run signoff/mctf.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan check-cells scan-flush four-state power-ratios; do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(FINAL_ODB) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	if [ -f $(RESULTS)/5_eco.failed ]; then echo "the ECO stage failed: the final database has no ECO"; status=1; fi; \
 	exit $$status
 
 # Clock insertion delay and skew, one corner a session

@@ -103,8 +103,11 @@ export MCTF_ECO_BUFFER      = BUFx2_ASAP7_75t_L
 export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20
 export MCTF_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
-export MCTF_ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
-export MCTF_ECO_THREADS     = 8
+export MCTF_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Loads a slew buffer takes, and the half perimeter of their box
+export MCTF_ECO_SLEW_LOADS  = 16
+export MCTF_ECO_SLEW_SPAN_UM = 30
+export MCTF_ECO_THREADS     = 12
 
 # Reports
 export SKIP_REPORT_METRICS = 1

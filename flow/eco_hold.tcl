@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
 set setup_list $::env(RESULTS_DIR)/5_eco_setup.tsv
 set slew_list $::env(RESULTS_DIR)/5_eco_slew.txt
+set slow_hold_list $::env(RESULTS_DIR)/5_eco_hold_slow.tsv
 set reach 200.0
 
 # Slow corner: setup slack of the endpoints within reach
@@ -34,6 +35,18 @@ if {$step eq "setup"} {
   }
   close $out
   puts "eco: [llength $paths] endpoints within $reach ps of setup at the slow corner"
+
+  # Hold at the slow corner too: the scan inputs' first flops missed hold at
+  # SS by more than at FF in run 09 (-34.2 against -17.8 ps), since the
+  # clock's insertion delay grows faster than the port's path.
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(MCTF_ECO_HOLD_MARGIN)]
+  set out [open $slow_hold_list w]
+  foreach path $paths {
+    puts $out "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+  }
+  close $out
+  puts "eco: [llength $paths] endpoints below $::env(MCTF_ECO_HOLD_MARGIN) ps of hold slack at the slow corner"
 
   # Nets over their slew or load limit at the slow corner
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
@@ -113,6 +126,21 @@ set paths [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $margin]
 puts "eco: [llength $paths] endpoints below $margin ps of hold slack at the fast corner"
 
+# Buffers each endpoint needs: the larger count of the two corners
+set need {}
+foreach path $paths {
+  set name [get_full_name [get_property $path endpoint]]
+  dict set need $name [expr {int(ceil(($margin - [get_property $path slack]) / $fast_step))}]
+}
+set in [open $slow_hold_list r]
+while {[gets $in line] >= 0} {
+  lassign [split $line "\t"] name slack
+  set count [expr {int(ceil(($margin - $slack) / $slow_step))}]
+  if {![dict exists $need $name] || [dict get $need $name] < $count} { dict set need $name $count }
+}
+close $in
+puts "eco: [dict size $need] endpoints to buffer at either corner"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -123,17 +151,15 @@ global_route -start_incremental
 
 set added {}
 set short 0
-foreach path $paths {
-  set pin [get_property $path endpoint]
-  set need [expr {$margin - [get_property $path slack]}]
-  set count [expr {int(ceil($need / $fast_step))}]
+dict for {name count} $need {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} { error "eco: hold endpoint $name is not a pin of the design" }
 
   # Keep the slow corner's setup slack clear of the added delay.
-  set name [get_full_name $pin]
   set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $reach}]
   set room [expr {int(floor(($setup - $margin) / $slow_step))}]
   if {$count > $room} {
-    puts "eco: [get_full_name $pin] needs $count buffers, setup leaves room for $room"
+    puts "eco: $name needs $count buffers, setup leaves room for $room"
     set count [expr {max(0, $room)}]
     incr short
   }
@@ -165,8 +191,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers scan port buffers added"
 
-# Nets over their slew or load limit get a strong buffer after their driver
+# Nets over their slew or load limit: the loads are cut into local groups,
+# each behind a buffer at its centre. In run 09 the two nets over the limit
+# had drivers with 80 ps of slew, but 80 and 40 loads over 118 um of low
+# metal, whose resistance gave 0.48 ns at the far pins; a stronger driver
+# would not have helped.
+namespace eval ::mctf {
+  # Split pins in half along the longer side until each group is small
+  proc local_groups {iterms max_count max_span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $max_count && $width + $height <= $max_span} {
+      return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set keyed {}
+    foreach iterm $iterms {
+      lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [local_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+      [local_groups [lrange $sorted $half end] $max_count $max_span]]
+  }
+}
 set slew_master [[ord::get_db] findMaster $::env(MCTF_ECO_SLEW_BUFFER)]
+set group_span [expr {$::env(MCTF_ECO_SLEW_SPAN_UM) * [$block getDbUnitsPerMicron]}]
 set in [open $slew_list r]
 set slew_nets [split [string trim [read $in]] "\n"]
 close $in
@@ -175,15 +233,34 @@ foreach name $slew_nets {
   if {$name eq ""} continue
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    puts "eco: net $name over its limit has no driver in the database, left alone"
-    continue
+    error "eco: net $name over its limit has no driver in the database"
   }
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set buffer [::mctf::buffer_after $net $slew_master "eco_slew_$slew_buffers"]
-  ::mctf::place_at $buffer $x $y
-  lappend added $buffer
-  incr slew_buffers
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} { lappend loads $iterm }
+  }
+  foreach group [::mctf::local_groups $loads $::env(MCTF_ECO_SLEW_LOADS) $group_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
+    set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $local
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    ::mctf::place_at $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    lappend added $buffer
+    incr slew_buffers
+  }
+  puts "eco: [llength $loads] loads of $name behind local buffers"
 }
 puts "eco: $slew_buffers slew buffers added"
 
@@ -201,6 +278,13 @@ foreach inst [$block getInsts] {
 foreach inst $added { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# A trial on a copy may stop here, before the route (MCTF_ECO_TRIAL=1).
+if {[info exists ::env(MCTF_ECO_TRIAL)] && $::env(MCTF_ECO_TRIAL)} {
+  check_placement -verbose
+  puts "eco: trial stops before the route"
+  exit
+}
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -268,8 +268,11 @@ def wire_shapes(wire):
         while paths.getNextShape(item):
             shape = item.shape
             if shape.isVia():
-                for box in odb.dbShape_getViaBoxes(shape):
-                    shapes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                # A via's boxes are drawn about its origin, the path's point.
+                via = shape.getTechVia() or shape.getVia()
+                x, y = item.point.getX(), item.point.getY()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer().getName(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)))
             else:
                 if item.layer is None:
                     fail(f"wire of {wire.getNet().getName()}: a segment without a layer")
