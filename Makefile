@@ -115,20 +115,25 @@ ci:
 	$(MAKE) --no-print-directory -j2 verify place
 	$(MAKE) --no-print-directory signoff-early check-floorplan check-cells
 
-# Everything from a clean checkout to GDS, then the whole sign-off run and
-# the project's own checks on the final database. Every check runs even when
-# an earlier one fails; the target fails if any did.
+# Everything from a clean checkout to GDS, then the whole sign-off run and,
+# beside it, the hand-off views and the project's own checks on the final
+# database. Every check runs even when an earlier one fails; the target fails
+# if any did. The sign-off run's output goes to build/signoff.log, whose end
+# is printed when it is done.
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv,
 # against which later runs are judged.
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_ARGS ?=
 signoff: gds
-	status=0; \
-	signoff run signoff/mctf.toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p build; status=0; \
+	signoff run signoff/mctf.toml --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
 	for check in check-floorplan check-cells scan-flush four-state power-ratios; do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(FINAL_ODB) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	wait $$run || status=1; \
+	tail -n 80 build/signoff.log; \
 	if [ -f $(RESULTS)/5_eco.failed ]; then echo "the ECO stage failed: the final database has no ECO"; status=1; fi; \
 	exit $$status
 
