@@ -79,6 +79,8 @@ views: final
 	! grep -q driving_cell $(RESULTS)/6_views.sdc
 	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow DONT_USE_CELLS='$(DONT_USE)'
 	cp $(RESULTS)/mctf_slow.lib $(WORK_HOME)/views/
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ DONT_USE_CELLS='$(DONT_USE)'
+	cp $(RESULTS)/mctf_typ.lib $(WORK_HOME)/views/
 	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast DONT_USE_CELLS='$(DONT_USE)'
 	cp $(RESULTS)/mctf_fast.lib $(WORK_HOME)/views/
 	RESULTS_DIR=$(RESULTS) MCTF_VIEWS_DIR=$(WORK_HOME)/views openroad -no_init -exit flow/abstract_lef.tcl

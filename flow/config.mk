@@ -33,9 +33,14 @@ export ADDITIONAL_LEFS = $(RAM_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220
 export ADDITIONAL_LIBS = $(RAM_LIBS) $(RVT_SLOW)
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
+RVT_TYP   = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(RVT_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(RVT_FAST)
+# The typical corner serves the hand-off views only (make views).
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(RVT_TYP)
 
 # Synthesis
 export CORNER                 = WC
