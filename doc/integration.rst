@@ -158,7 +158,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final routed database and writes
-them under ``build/views/``.
+them under ``build/flow/views/``; ``make signoff`` builds them beside the
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +172,18 @@ them under ``build/views/``.
      - outline, pins with the supply stubs, obstructions on M1 to M7 with the
        reserved M7 tracks open
    * - Liberty
-     - one file for each corner (SS, TT and FF), each written in its own
-       session with that corner alone and from constraints without the clock
-       port's driving cell
+     - one file for each corner (``mctf_slow.lib``, ``mctf_typ.lib`` and
+       ``mctf_fast.lib``: SS, TT and FF), each written in its own session
+       with that corner alone, from the final constraints without
+       ``set_driving_cell``, which the timing model would otherwise count
+       into every arc of the clock port
    * - netlist
      - the final netlist with scan chains
    * - SPEF
      - extracted parasitics of the final layout
    * - SDC
-     - one file for each mode (``func`` and ``shift``)
+     - one file for each mode (``func`` and ``shift``), and the final
+       constraints that the Liberty views were written from
 
 The Liberty views time the paths at the ports only. Paths inside the block are
 judged by the block's own sign-off, so timing at the top through these views

@@ -113,6 +113,11 @@ export MCTF_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export MCTF_ECO_SLEW_LOADS  = 16
 export MCTF_ECO_SLEW_SPAN_UM = 30
 export MCTF_ECO_THREADS     = 12
+# Free sites kept on each side of a new cell
+export MCTF_ECO_PADDING     = 1
+
+# Final stage: no net shares its name with a cell
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

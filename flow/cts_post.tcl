@@ -40,11 +40,14 @@ namespace eval ::mctf {
     return [lindex $inputs 0]
   }
 
-  # A new cell of master on a new net, placed at x y; its input joins net_in
+  # A new cell of master on a new net, placed at x y; its input joins net_in.
+  # The net's name differs from the cell's: a SPEF reader takes a node
+  # 'name:8' of a net that shares its name with a cell for pin 8 of that
+  # cell, and drops it (STA-1652, run 12).
   proc clock_buffer {master name net_in x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
     $net setSigType CLOCK
     [single_input $inst] connect $net_in
     foreach pin [$inst getITerms] {
