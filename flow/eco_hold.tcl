@@ -276,6 +276,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $added { $inst setPlacementStatus PLACED }
+# One free site on each side of every new cell: abutted to a flop (run 12),
+# new buffers left its SI or SE pin without an access point (DRT-1231).
+foreach inst $added { dpl::set_padding_inst $inst $::env(MCTF_ECO_PADDING) $::env(MCTF_ECO_PADDING) }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -311,19 +314,32 @@ global_route -end_incremental
 
 # The router's pass over the whole die holds about as much memory as the
 # first detailed route, so its thread count is pinned apart from the flow's.
-# A pin without an access point (DRT-1231) stops the router; the wires of
-# that pin's net are then destroyed too and the route is run again.
+# A pin without an access point (DRT-1231) stops the router, and the error it
+# returns names no pin: the pins are read from this stage's log. The wires of
+# their nets are then destroyed and the route is run again, once.
 set_thread_count $::env(MCTF_ECO_THREADS)
+set log_file $::env(LOG_DIR)/5_4_eco_hold.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {$attempt >= 3 || [llength $pins] == 0} {
+  set text ""
+  if {[file exists $log_file]} {
+    set in [open $log_file r]
+    set text [read $in]
+    close $in
+  }
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+  set names {}
+  foreach item $pins {
+    if {![string match {DRT-1231*} $item]} { lappend names $item }
+  }
+  if {$attempt >= 2 || [llength $names] == 0} {
     error "eco: detailed route failed after $attempt attempts: $message"
   }
-  foreach {match pin_name} $pins {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] == 0} { error "eco: router names pin $pin_name, which is not in the design" }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach pin_name $names {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: the router names $pin_name, whose cell is not in the design" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts "eco: wires of [$net getName] destroyed for pin $pin_name, route run again"
