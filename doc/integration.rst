@@ -8,7 +8,7 @@ given in *Interface of the temporal prefilter*, and its design in
 *Specification of the temporal prefilter*. These notes cover what the top
 level must provide and what it receives.
 
-The outline is 197.5 by 276.5 um (width by height, run 05), sized by the
+The outline is 196.6 by 275.4 um (width by height, run 12), sized by the
 floorplan script at 48% utilization from the synthesized netlist with scan
 flops. The LEF gives the final outline.
 
@@ -152,7 +152,8 @@ Static IR drop is limited to 3% of the supply on each rail, judged with the M7
 stubs as the feed points, at TT with the power of the ``workload`` run. The
 block aims at 2%. The top's drop from its own supply to the stubs adds to the
 block's, so the top must budget its own drop as the chip's total allowance less
-the block's 3%. The block's figure is still to be measured.
+the block's 3%. The block's own drop is 1.21% on VDD and 1.32% on VSS
+(run 12).
 
 Hand-off views
 --------------
@@ -198,17 +199,18 @@ Figures for the top
    * - figure
      - value
    * - outline
-     - 197.5 x 276.5 um (run 05, placed)
+     - 196.6 x 275.4 um, 54,147 um2 (run 12)
    * - standard-cell power, full load, TT
-     - to be measured
+     - 78.75 mW (``workload``, extracted, run 12); 123.2 mW with the SRAMs
+       at their stated power
    * - SRAM power used for IR analysis
      - 29 mW (6 mW for each 256x128, 2 mW for each 256x32, 1 mW for the
        64x28, estimates)
    * - static IR drop at the stubs
-     - to be measured (limit 3%)
+     - 1.21% VDD, 1.32% VSS (limit 3%, run 12)
    * - clock insertion delay, ``clk`` and ``cfg_clk``
-     - mean 529 ps and 74 ps slow, 327 ps and 44 ps fast (run 08, after the
-       tree, placement parasitics)
+     - mean 501.6 ps and 72.2 ps slow, 310.9 ps and 43.8 ps fast (run 12,
+       routed, extracted)
 
 Not provided
 ------------

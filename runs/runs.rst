@@ -108,4 +108,23 @@ tree; area is the standard-cell area over the core.
      - not reached
      - 209 cells added before the stop
 
-Records: ``01-first-synthesis.rst`` to ``10-eco.rst`` beside this file.
+   * - 11
+     - "Hand-off views at the typical corner too"
+     - trials on copies: RTL proof of the synthesised netlist, tree, ECO placement, floorplan check
+     - not timed
+     - not timed
+     - tree repair -29.8 as run 08
+     - not routed
+     - not routed
+     - rtl 7 of 7 items on the synthesised netlist
+   * - 12
+     - ``ac926f1``, from a clean checkout (see its record)
+     - whole flow, ECO failed (DRT-1231), final stage, GDS, views, whole sign-off run
+     - -48.4 (SS, sign-off)
+     - -1,003 (SS, 49 endpoints)
+     - -4.2 (SS), -9.8 (FF), sign-off
+     - 0
+     - 0 router violations
+     - 145,552 instances
+
+Records: ``01-first-synthesis.rst`` to ``12-clean-run.rst`` beside this file.
