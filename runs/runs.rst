@@ -127,4 +127,14 @@ tree; area is the standard-cell area over the core.
      - 0 router violations
      - 145,552 instances
 
-Records: ``01-first-synthesis.rst`` to ``12-clean-run.rst`` beside this file.
+   * - 13
+     - run 12's database
+     - the checks that failed in run 12, with the new pending list
+     - as run 12
+     - as run 12
+     - as run 12
+     - 0
+     - see its record
+     - rtl, clocks, record pass; slack, electrical open
+
+Records: ``01-first-synthesis.rst`` to ``13-pending.rst`` beside this file.

@@ -61,9 +61,12 @@ Verdict of run 12: `SIGNOFF FAIL`. 23 checks passed. rtl, clocks and record
 failed only for pending rows that the run had closed (the RTL proof, clock
 slew and the record), which are removed; slack, electrical and goals failed
 on the misses that `signoff/pending` now lists. `make signoff` also failed
-for the ECO stage. A second run of the checks that had failed, with the
-pending list as it stands (`--only rtl,clocks,slack,electrical,record,goals`,
-run 13), is recorded in `runs/13-pending.rst`.
+for the ECO stage. Run 13 ran the checks that had failed again with the
+pending list as it stands (`--only rtl,clocks,slack,electrical,record,goals`):
+rtl, clocks and record pass, slack and electrical are open (every failing
+item pending), and goals could not be judged because `bench` was left out
+of that run (in run 12 it was open, for the `offsets` row alone). Its
+verdict is `SIGNOFF FAIL` for that reason; see `runs/13-pending.rst`.
 
 ## Status
 
