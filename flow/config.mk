@@ -102,8 +102,12 @@ export MCTF_BALANCE_BUFFER    = BUFx2_ASAP7_75t_L
 export MCTF_BALANCE_STEP      = 18
 
 # Hold ECO on the routed database (eco_hold.tcl): buffers of about the given
-# delay at each corner go ahead of each endpoint below the margin.
+# delay at each corner go ahead of each endpoint below the margin. Setup
+# misses at the slow corner are sized up to the setup margin first: with 5 ps
+# a trial on run 12's routed database reached +5.5 ps by 50 cells, with 15 ps
+# +15.9 ps by 91 cells, against -48.4 ps before.
 export MCTF_ECO_HOLD_MARGIN = 3
+export MCTF_ECO_SETUP_MARGIN = 15
 export MCTF_ECO_BUFFER      = BUFx2_ASAP7_75t_L
 export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20

@@ -12,21 +12,69 @@ set step $::env(MCTF_ECO_STEP)
 set libs [expr {$step eq "setup" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
 foreach lib $libs { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/5_route.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The flow's cell list holds here too: without it, the setup sizing of a
+# trial took RVT and x1p5 cells.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
 set setup_list $::env(RESULTS_DIR)/5_eco_setup.tsv
 set slew_list $::env(RESULTS_DIR)/5_eco_slew.txt
 set slow_hold_list $::env(RESULTS_DIR)/5_eco_hold_slow.tsv
+set size_list $::env(RESULTS_DIR)/5_eco_sizes.tsv
 set reach 200.0
+
+# The project's SDC is read again on the extracted wiring, as the sign-off
+# reads it, so that the port budgets count from the routed tree's mean
+# arrival. The SDC that the flow wrote names the register that was nearest
+# the mean after the tree was built: in run 12 the sign-off's reference was
+# clocked later, and the input paths into the intake, at -2 ps here, missed
+# setup by 48 ps at the sign-off.
+proc ::mctf_read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(MCTF_SDC)
+  source $::env(MCTF_FLOW_DIR)/test_free.tcl
+  set_propagated_clock [all_clocks]
+}
 
 # Slow corner: setup slack of the endpoints within reach
 if {$step eq "setup"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
+  ::mctf_read_constraints
+
+  # Setup misses are mended by cell sizes alone, so that no cell is added
+  # here; the hold session applies the sizes from the list. Cells keep their
+  # places until the hold session legalizes them with its own new cells.
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(MCTF_ECO_SETUP_MARGIN)]]
+  puts "eco: $misses endpoints below $::env(MCTF_ECO_SETUP_MARGIN) ps of setup slack at the slow corner"
+  puts "eco: worst setup slack before sizing [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  if {$misses > 0} {
+    # The sizer tells the global router of each change: without its state
+    # loaded, swapMaster stopped the session (signal 11 in addDirtyNet).
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(MCTF_ECO_SETUP_MARGIN) -sequence "sizeup" \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -max_passes 200
+  }
+  set out [open $size_list w]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} { error "eco: the setup repair added $name" }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters $name]} {
+      puts $out "$name\t$master"
+      incr sized
+    }
+  }
+  close $out
+  puts "eco: $sized cells resized for setup, worst setup slack now [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
   set paths [find_timing_paths -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $reach]
   set out [open $setup_list w]
@@ -66,6 +114,39 @@ if {$step eq "setup"} {
 }
 
 read_spef $spef
+::mctf_read_constraints
+
+# The slow session's cell sizes
+set resized {}
+set in [open $size_list r]
+while {[gets $in line] >= 0} {
+  lassign [split $line "\t"] name master_name
+  set inst [$block findInst $name]
+  set sized_master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $sized_master eq "NULL"} { error "eco: cannot size $name to $master_name" }
+  $inst swapMaster $sized_master
+  lappend resized $inst
+}
+close $in
+puts "eco: [llength $resized] cells resized from the slow session"
+
+# Load limits are tighter at the fast corner: run 12 met them at SS and
+# missed one at FF (23.45 fF against 23.04). Nets over a limit here join the
+# slow session's list.
+set in [open $slew_list r]
+set slew_nets [split [string trim [read $in]] "\n"]
+close $in
+with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [get_full_name $net] ni $slew_nets} {
+    lappend slew_nets [get_full_name $net]
+    puts "eco: [get_full_name $net] over its slew or load limit at the fast corner"
+  }
+}
 set setup_slack {}
 set in [open $setup_list r]
 while {[gets $in line] >= 0} {
@@ -225,9 +306,6 @@ namespace eval ::mctf {
 }
 set slew_master [[ord::get_db] findMaster $::env(MCTF_ECO_SLEW_BUFFER)]
 set group_span [expr {$::env(MCTF_ECO_SLEW_SPAN_UM) * [$block getDbUnitsPerMicron]}]
-set in [open $slew_list r]
-set slew_nets [split [string trim [read $in]] "\n"]
-close $in
 set slew_buffers 0
 foreach name $slew_nets {
   if {$name eq ""} continue
@@ -275,7 +353,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach inst $added { $inst setPlacementStatus PLACED }
+foreach inst [concat $added $resized] { $inst setPlacementStatus PLACED }
 # One free site on each side of every new cell: abutted to a flop (run 12),
 # new buffers left its SI or SE pin without an access point (DRT-1231).
 foreach inst $added { dpl::set_padding_inst $inst $::env(MCTF_ECO_PADDING) $::env(MCTF_ECO_PADDING) }
@@ -299,7 +377,7 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
