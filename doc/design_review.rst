@@ -88,7 +88,10 @@ prefilter* (section Verification).
        33 to 42 cycles a tile), and ``LANES`` is 6, so the tile time is 42.67
        cycles.
      - ``workload``'s ``predict_tile_cycles``, and ``offsets`` with every
-       footprint row at a three-word offset
+       footprint row at a three-word offset. The ``offsets`` run misses
+       (48.33 cycles), because its picture is 8 tiles wide and the margin
+       writes raise a bank's writes to 24 a tile (Bank budget in the
+       specification).
    * - R8
      - Between reserved M7 tracks only a 0.032 um wire fits. An M8 strap
        2.7 um from the nearest M6 strap drops about 5 mV (0.7%) in M7 alone,

@@ -528,6 +528,16 @@ the busier bank reads 17 words (two-word offsets) to 9 x 2 + 8 = 26 words
      - about 48
      - 64 on average
 
+The 16 writes hold for a wide picture only. The loader also writes the
+windows' margins, 3 x ceil((W + 4) / 3) column groups for a row of W tiles, so a
+bank takes ``16 x 3 x ceil((W + 4) / 3) / W`` writes a tile. That is 16.4 at
+4K (240 tiles), 17.25 at 64 tiles and 24 at 8 tiles. The ``offsets`` run uses
+a picture 8 tiles wide, where the busier bank needs about 48 cycles a tile,
+and it measures 48.33 cycles (a listed miss). Scheduler depths and write
+priorities were tried in simulation and changed nothing by more than a cycle,
+since no port cycle is lost to arbitration. Meeting 42.67 on narrow pictures
+would need a separate write port or wider words in the window banks.
+
 Six lanes leave 0.67 cycles of margin at the worst offsets. Eight lanes would
 give 32 cycles, which no schedule reaches, because a predict tile needs at
 least 16 writes and 17 reads on one bank. Seven would give 36.6 cycles, which

@@ -136,5 +136,14 @@ tree; area is the standard-cell area over the core.
      - 0
      - see its record
      - rtl, clocks, record pass; slack, electrical open
+   * - 14
+     - ``0cbca48``, scratch copies of the RTL
+     - bench only, port-cycle probe on the window banks
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - offsets 48.33 cycles, 24 writes a tile a bank
 
-Records: ``01-first-synthesis.rst`` to ``13-pending.rst`` beside this file.
+Records: ``01-first-synthesis.rst`` to ``14-offsets.rst`` beside this file.
