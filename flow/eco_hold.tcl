@@ -390,45 +390,49 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
 
-# The router's pass over the whole die holds about as much memory as the
-# first detailed route, so its thread count is pinned apart from the flow's.
-# A pin without an access point (DRT-1231) stops the router, and the error it
-# returns names no pin: the pins are read from this stage's log. The wires of
-# their nets are then destroyed and the route is run again, once.
-set_thread_count $::env(MCTF_ECO_THREADS)
-set log_file $::env(LOG_DIR)/5_4_eco_hold.log
+# The route runs in a session of its own, on the placed database, and this
+# session waits with its own state for a retry. A pin without an access point
+# (DRT-1231) stops the router two passes in: in run 12 and in a trial of this
+# stage on its database, an untouched flop's SI pin, whose old wire no longer
+# met the access points that the router had computed afresh. The pins are
+# read from the route's log, every wire of their cells' nets is destroyed, and
+# the route runs again from the placed database. The router holds about as
+# much memory as the first detailed route, so its thread count is pinned apart
+# from the flow's, and this session's pages can go to swap meanwhile.
+set placed $::env(RESULTS_DIR)/5_eco_placed.odb
+set attempts $::env(MCTF_ECO_ROUTE_ATTEMPTS)
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
-  set text ""
-  if {[file exists $log_file]} {
-    set in [open $log_file r]
-    set text [read $in]
-    close $in
-  }
+  write_db $placed
+  set log_file $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(MCTF_ECO_THREADS) \
+      $::env(MCTF_FLOW_DIR)/eco_route.tcl >& $log_file
+  } message]
+  if {!$failed} break
+  set in [open $log_file r]
+  set text [read $in]
+  close $in
   set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
   set names {}
   foreach item $pins {
-    if {![string match {DRT-1231*} $item]} { lappend names $item }
+    if {![string match {*DRT-1231*} $item]} { lappend names $item }
   }
-  if {$attempt >= 2 || [llength $names] == 0} {
-    error "eco: detailed route failed after $attempt attempts: $message"
+  if {$attempt >= $attempts || [llength $names] == 0} {
+    error "eco: detailed route failed in attempt $attempt (see [file tail $log_file]): $message"
   }
   foreach pin_name $names {
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} { error "eco: the router names $pin_name, whose cell is not in the design" }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: wires of [$net getName] destroyed for pin $pin_name, route run again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "eco: wires of [$net getName] destroyed for pin $pin_name"
+    }
   }
+  puts "eco: route attempt $attempt stopped with DRT-1231 on [llength $names] pins, run again"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-write_db $::env(RESULTS_DIR)/5_eco.odb
+puts "eco: routed in attempt $attempt"
 write_sdc $::env(RESULTS_DIR)/5_eco.sdc

@@ -1,0 +1,13 @@
+# ECO route in a session of its own, on the placed ECO database
+
+read_db $::env(RESULTS_DIR)/5_eco_placed.odb
+set_thread_count $::env(MCTF_ECO_THREADS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/5_eco.odb
