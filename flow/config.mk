@@ -117,7 +117,9 @@ export MCTF_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 export MCTF_ECO_SLEW_LOADS  = 16
 export MCTF_ECO_SLEW_SPAN_UM = 30
 export MCTF_ECO_THREADS     = 12
-export MCTF_ECO_ROUTE_ATTEMPTS = 3
+export MCTF_ECO_ROUTE_ATTEMPTS = 2
+# Route every signal net again from its guide after the ECO
+export MCTF_ECO_FULL_REROUTE = 1
 # Free sites kept on each side of a new cell
 export MCTF_ECO_PADDING     = 1
 

@@ -390,15 +390,32 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
 
+# Every signal wire is destroyed, and the router works from the guides alone,
+# as in the flow's detailed route. Run 15 rerouted only the touched nets and
+# stopped with DRT-1231 in each of three attempts, two passes in, every time
+# on a new SI or SE pin of a scan flop that the ECO had not touched, in three
+# places of the die. Destroying the wires of the named pins' nets before the
+# next attempt did not help. Not yet run.
+if {$::env(MCTF_ECO_FULL_REROUTE)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed signal nets destroyed, guides kept"
+}
+
 # The route runs in a session of its own, on the placed database, and this
-# session waits with its own state for a retry. A pin without an access point
-# (DRT-1231) stops the router two passes in: in run 12 and in a trial of this
-# stage on its database, an untouched flop's SI pin, whose old wire no longer
-# met the access points that the router had computed afresh. The pins are
-# read from the route's log, every wire of their cells' nets is destroyed, and
-# the route runs again from the placed database. The router holds about as
-# much memory as the first detailed route, so its thread count is pinned apart
-# from the flow's, and this session's pages can go to swap meanwhile.
+# session waits with its own state for a retry. When a pin without an access
+# point (DRT-1231) stops the router, the pins are read from the route's log,
+# every wire of their cells' nets is destroyed, and the route runs again from
+# the placed database. The router holds about as much memory as the first
+# detailed route, so its thread count is pinned apart from the flow's, and
+# this session's pages can go to swap meanwhile.
 set placed $::env(RESULTS_DIR)/5_eco_placed.odb
 set attempts $::env(MCTF_ECO_ROUTE_ATTEMPTS)
 for {set attempt 1} {1} {incr attempt} {
