@@ -145,5 +145,14 @@ tree; area is the standard-cell area over the core.
      - none routed
      - none routed
      - offsets 48.33 cycles, 24 writes a tile a bank
+   * - 15
+     - ``3305679``, from a clean checkout (see its record)
+     - whole flow, ECO sizing 91 cells (+15.9 ps on its view), ECO route failed three times (DRT-1231), final stage, GDS, views, whole sign-off run
+     - -48.4 (SS, sign-off)
+     - -1,003 (SS, 49 endpoints)
+     - -4.2 (SS), -9.8 (FF), sign-off
+     - 0
+     - 0 router violations
+     - 145,545 instances; ``SIGNOFF OPEN``, 25 checks passed
 
-Records: ``01-first-synthesis.rst`` to ``14-offsets.rst`` beside this file.
+Records: ``01-first-synthesis.rst`` to ``15-clean-run.rst`` beside this file.
