@@ -116,6 +116,9 @@ export MCTF_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 # Loads a slew buffer takes, and the half perimeter of their box
 export MCTF_ECO_SLEW_LOADS  = 16
 export MCTF_ECO_SLEW_SPAN_UM = 30
+# Pins whose slew or load slack is below this share of their limit have their
+# loads put behind slew buffers (run 17 missed one load limit by 0.33 fF at FF)
+export MCTF_ECO_LIMIT_MARGIN = 0.02
 export MCTF_ECO_THREADS     = 12
 export MCTF_ECO_ROUTE_ATTEMPTS = 2
 # Route every signal net again from its guide after the ECO

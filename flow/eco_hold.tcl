@@ -37,6 +37,56 @@ proc ::mctf_read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Pins over, or within a margin of, their slew or load limit, and their nets.
+# report_check_types -violators is not used: on run 17's final database at the
+# fast corner it listed no load violator and sta::max_capacitance_violation_count
+# gave 0, while the plain report named _180534_/Y at 23.37 fF against 23.04,
+# the pin that the sign-off fails. The plain report lists the worst pins by
+# slack, so a list long enough to end in pins that meet their limit with room
+# holds every pin below the margin; a line that does not parse stops the ECO.
+proc ::mctf_limit_nets {} {
+  # with_output_to_variable runs its body out of this scope, where a variable
+  # of the proc is unknown and the report comes back empty: a literal count
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_count 5000
+  }
+  set nets {}
+  set section ""
+  set rows {}
+  set last_short {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line in {"max slew" "max capacitance"}} {
+      set section $line
+      dict set rows $section 0
+      continue
+    }
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} continue
+    if {$section eq "" ||
+        ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> name limit value slack]} {
+      error "eco: cannot read the limit report line '$line'"
+    }
+    dict incr rows $section
+    set short [expr {$slack < $limit * $::env(MCTF_ECO_LIMIT_MARGIN)}]
+    dict set last_short $section $short
+    if {!$short} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} { set pin [get_ports -quiet $name] }
+    if {[llength $pin] == 0} { error "eco: pin $name of the limit report is not in the design" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+  }
+  foreach section {"max slew" "max capacitance"} {
+    if {![dict exists $rows $section] || [dict get $rows $section] == 0} {
+      error "eco: the limit report has no pin under '$section'"
+    }
+    if {[dict get $last_short $section]} {
+      error "eco: all [dict get $rows $section] pins under '$section' are within the margin; the list may end too early"
+    }
+  }
+  return [dict keys $nets]
+}
+
 # Slow corner: setup slack of the endpoints within reach
 if {$step eq "setup"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -96,20 +146,12 @@ if {$step eq "setup"} {
   close $out
   puts "eco: [llength $paths] endpoints below $::env(MCTF_ECO_HOLD_MARGIN) ps of hold slack at the slow corner"
 
-  # Nets over their slew or load limit at the slow corner
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-  set nets {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
-  }
+  # Nets over, or near, their slew or load limit at the slow corner
+  set nets [::mctf_limit_nets]
   set out [open $slew_list w]
-  foreach name [dict keys $nets] { puts $out $name }
+  foreach name $nets { puts $out $name }
   close $out
-  puts "eco: [dict size $nets] nets over their slew or load limit at the slow corner"
+  puts "eco: [llength $nets] nets over or near their slew or load limit at the slow corner"
   exit
 }
 
@@ -136,15 +178,10 @@ puts "eco: [llength $resized] cells resized from the slow session"
 set in [open $slew_list r]
 set slew_nets [split [string trim [read $in]] "\n"]
 close $in
-with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [get_full_name $net] ni $slew_nets} {
-    lappend slew_nets [get_full_name $net]
-    puts "eco: [get_full_name $net] over its slew or load limit at the fast corner"
+foreach name [::mctf_limit_nets] {
+  if {$name ni $slew_nets} {
+    lappend slew_nets $name
+    puts "eco: $name over or near its slew or load limit at the fast corner"
   }
 }
 set setup_slack {}
