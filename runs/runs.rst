@@ -154,5 +154,24 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 145,545 instances; ``SIGNOFF OPEN``, 25 checks passed
+   * - 16
+     - ``d924571``, from a clean checkout
+     - stopped at 80% of the ECO route's first pass, at the session's end; no result
+     - as run 17 up to there
+     - as run 17 up to there
+     - not timed
+     - 0
+     - 0 router violations before the ECO
+     - not finished
+   * - 17
+     - ``d924571``, from a clean checkout
+     - whole flow, ECO (91 cells sized, 157 buffers) routed clean with every signal net rerouted, final stage, GDS, views, whole sign-off run
+     - +18.1 (SS, sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 145,702 instances; slack passes, one load miss at FF, offsets goal open
 
-Records: ``01-first-synthesis.rst`` to ``15-clean-run.rst`` beside this file.
+Records: ``01-first-synthesis.rst`` to ``17-clean-run.rst`` beside this file
+(run 16 is told in run 17's record).
