@@ -172,6 +172,15 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 145,702 instances; slack passes, one load miss at FF, offsets goal open
+   * - 18
+     - ``aa6e16d`` on run 17's routed database
+     - ECO with the new limit list (38 slew buffers), route clean, final stage, GDS; sign-off of electrical and slack only
+     - +15.8 (SS, sign-off)
+     - 0
+     - +1.4 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - load limits met; 19 slew pins over at SS, 46 at FF
 
-Records: ``01-first-synthesis.rst`` to ``17-clean-run.rst`` beside this file
+Records: ``01-first-synthesis.rst`` to ``18-eco-list.rst`` beside this file
 (run 16 is told in run 17's record).

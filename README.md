@@ -22,8 +22,13 @@ Figures come from run 17: `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
 from a clean checkout of commit `d924571`, unless a row names another run or
 command. Its ECO sized 91 cells, added 157 buffers and routed every signal
 net again, clean (see `runs/17-clean-run.rst`). Commit `3afa8b1` changes how
-the ECO lists the nets over a slew or load limit; it has not run in the flow
-since. The runs are recorded in `runs/`, the main figures in
+the ECO lists the nets over or near a slew or load limit. Run 18 ran that ECO
+on run 17's routed database, with the sign-off of electrical and slack only
+(`runs/18-eco-list.rst`): it met setup (+15.8 ps at SS), hold (+1.4 ps at
+FF) and every load limit, but 19 pins at SS and 46 at FF went over the slew
+limit (worst 0.345 ns at FF) on a net that the ECO had not touched and its
+reroute made longer. `signoff/pending` follows run 18, the flow's result at
+its commit. The runs are recorded in `runs/`, the main figures of run 17 in
 `runs/signoff.csv`.
 
 | target | limit | measured | source |
@@ -99,8 +104,8 @@ Closed:
   the synthesised netlist and to the RTL, gate-level simulation, placement,
   grid, macros, routing, LVS, DRC (on the windows drawn), parasitics,
   corners, power, IR drop, slack, clocks and constraints pass on run 17.
-* Electrical: slew is met on every pin and every scan port has its buffer
-  (run 17).
+* Electrical: every scan port has its buffer (runs 17 and 18); load
+  limits are met in run 18.
 * Own checks on run 17: scan flush (64 of 64 chains), four-state reset run,
   idle and Haar power ratios (4.88% and 61.79%), gated-flop and SLVT shares,
   floorplan (including the routed wiring's M7 reservation), and the clock
@@ -110,14 +115,15 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-* One pin over its load limit at FF, in both modes: `_180534_/Y`, an
-  AOI21x1 with 10 loads, 23.37 fF against 23.04 (run 17). The ECO buffers
-  the loads of nets over a limit, but listed them with `report_check_types
-  -violators`, which on this database lists no load violator while the
-  plain report names this pin. Commit `3afa8b1` takes the list from the
-  plain report with a 2% margin; on run 17's database it finds this net at
-  FF. That ECO has not run in the flow, so the pin stays open until a run
-  of `make signoff` with it.
+* Slew (run 18): 19 pins over 0.32 ns at SS and TT and 46 at FF, worst
+  `_157875_/B` at 0.345 ns (FF), on a net that met its limit before the ECO.
+  The ECO chooses its buffers from the wiring before it, then routes every
+  signal net again, and does not look at the wiring it produced. Run 17, with
+  the old list, met slew and missed one load limit (`_180534_/Y`, 23.37 fF
+  against 23.04 at FF), which the new list (commit `3afa8b1`) buffers and run
+  18 meets. Next is a check of the limits after the ECO route, with a buffer
+  pass on what it finds. The rest of the sign-off has not run on run 18's
+  database.
 * The `offsets` directed run measures 48.33 cycles a predict tile against
   42.67. Its picture is 8 tiles wide, and there the loader's margin writes
   give each bank 24 writes a tile beside up to 26 reads. No bank cycle is
