@@ -1,5 +1,5 @@
 Run 17: make signoff from a clean checkout, with the ECO that routes every signal net again
-==========================================================================================
+===========================================================================================
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in a fresh clone of
 commit ``d924571`` with an empty ``build/``. Every stage ran with the files of
