@@ -119,6 +119,10 @@ export MCTF_ECO_SLEW_SPAN_UM = 30
 # Pins whose slew or load slack is below this share of their limit have their
 # loads put behind slew buffers (run 17 missed one load limit by 0.33 fF at FF)
 export MCTF_ECO_LIMIT_MARGIN = 0.02
+# Slew margins widen with a net's load count, since the ECO's route can give
+# a net with many loads another tree: least load count and factor, in pairs
+# (eco_hold.tcl gives run 18's figures)
+export MCTF_ECO_SLEW_SPREAD = 64 1.5 32 1.2 0 1.1
 export MCTF_ECO_THREADS     = 12
 export MCTF_ECO_ROUTE_ATTEMPTS = 2
 # Route every signal net again from its guide after the ECO

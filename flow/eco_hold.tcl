@@ -44,11 +44,31 @@ proc ::mctf_read_constraints {} {
 # the pin that the sign-off fails. The plain report lists the worst pins by
 # slack, so a list long enough to end in pins that meet their limit with room
 # holds every pin below the margin; a line that does not parse stops the ECO.
+#
+# The ECO routes every signal net again, and a net with many loads can come
+# out of that route with another tree. In run 18, net11214 (101 loads behind
+# a BUFx10) met its slew limit with 242 ps at FF before the ECO and had
+# 345 ps after it, with the same wire capacitance: the loads hung further
+# down the tree. Between the two routes of run 18 the worst slew of a net
+# grew by up to 1.44 times with 64 loads or more, 1.16 with 32 to 63, and
+# 1.10 below. A pin's slew margin is widened by that factor of its net's
+# load count (MCTF_ECO_SLEW_SPREAD: pairs of least load count and factor).
+proc ::mctf_slew_spread {loads} {
+  foreach {least factor} $::env(MCTF_ECO_SLEW_SPREAD) {
+    if {$loads >= $least} { return $factor }
+  }
+  return 1.0
+}
+
 proc ::mctf_limit_nets {} {
   # with_output_to_variable runs its body out of this scope, where a variable
   # of the proc is unknown and the report comes back empty: a literal count
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -max_count 5000
+  }
+  set max_spread 1.0
+  foreach {least factor} $::env(MCTF_ECO_SLEW_SPREAD) {
+    set max_spread [expr {max($max_spread, $factor)}]
   }
   set nets {}
   set section ""
@@ -67,14 +87,21 @@ proc ::mctf_limit_nets {} {
       error "eco: cannot read the limit report line '$line'"
     }
     dict incr rows $section
-    set short [expr {$slack < $limit * $::env(MCTF_ECO_LIMIT_MARGIN)}]
-    dict set last_short $section $short
-    if {!$short} continue
+    # the largest value that meets the limit with the margin
+    set bound [expr {$limit * (1.0 - $::env(MCTF_ECO_LIMIT_MARGIN))}]
+    set widest [expr {$section eq "max slew" ? $bound / $max_spread : $bound}]
+    dict set last_short $section [expr {$value > $widest}]
+    if {$value <= $widest} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} { set pin [get_ports -quiet $name] }
     if {[llength $pin] == 0} { error "eco: pin $name of the limit report is not in the design" }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+    if {[llength $net] == 0} continue
+    if {$section eq "max slew"} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+      set bound [expr {$bound / [::mctf_slew_spread $loads]}]
+    }
+    if {$value > $bound} { dict set nets [get_full_name $net] 1 }
   }
   foreach section {"max slew" "max capacitance"} {
     if {![dict exists $rows $section] || [dict get $rows $section] == 0} {
@@ -344,6 +371,7 @@ namespace eval ::mctf {
 set slew_master [[ord::get_db] findMaster $::env(MCTF_ECO_SLEW_BUFFER)]
 set group_span [expr {$::env(MCTF_ECO_SLEW_SPAN_UM) * [$block getDbUnitsPerMicron]}]
 set slew_buffers 0
+set copies 0
 foreach name $slew_nets {
   if {$name eq ""} continue
   set net [$block findNet $name]
@@ -355,7 +383,9 @@ foreach name $slew_nets {
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver} { lappend loads $iterm }
   }
-  foreach group [::mctf::local_groups $loads $::env(MCTF_ECO_SLEW_LOADS) $group_span] {
+  set groups [::mctf::local_groups $loads $::env(MCTF_ECO_SLEW_LOADS) $group_span]
+  set centres {}
+  foreach group $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
@@ -363,6 +393,51 @@ foreach name $slew_nets {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+
+  # A buffer that drives several groups is copied, one copy at the centre of
+  # each group but the one nearest to it, every copy on the buffer's own
+  # input. The loads then keep the number of cells they had from the input;
+  # only the input net is longer. In a trial on run 17's routed database the
+  # wider margin named 53 nets; 51 were driven by the placement's buffers and
+  # took 328 copies, the other two took 3 buffers. Before the ECO the worst
+  # hold slack through the 37 of them named at FF was +57.7 ps there.
+  set driver_inst [$driver getInst]
+  set driver_master [$driver_inst getMaster]
+  if {[llength $groups] > 1 && [regexp {^BUF} [$driver_master getName]] &&
+      [$driver_inst findITerm A] ne "NULL" && [$driver getMTerm] eq [$driver_master findMTerm Y]} {
+    set input [[$driver_inst findITerm A] getNet]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set nearest 0
+    set best -1
+    foreach centre $centres index [lsearch -all $centres *] {
+      lassign $centre x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    foreach group $groups centre $centres index [lsearch -all $centres *] {
+      if {$index == $nearest} continue
+      set copy [odb::dbInst_create $block $driver_master "eco_copy_$copies"]
+      set local [odb::dbNet_create $block "eco_copy_${copies}_out"]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $local
+      }
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $local
+      ::mctf::place_at $copy {*}$centre
+      lappend added $copy
+      incr copies
+    }
+    puts "eco: [llength $loads] loads of $name shared among [llength $groups] copies of [$driver_inst getName] ([$driver_master getName])"
+    continue
+  }
+
+  foreach group $groups centre $centres {
     set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
     set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
     foreach iterm $group {
@@ -371,13 +446,13 @@ foreach name $slew_nets {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $local
-    ::mctf::place_at $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    ::mctf::place_at $buffer {*}$centre
     lappend added $buffer
     incr slew_buffers
   }
   puts "eco: [llength $loads] loads of $name behind local buffers"
 }
-puts "eco: $slew_buffers slew buffers added"
+puts "eco: $slew_buffers slew buffers and $copies buffer copies added"
 
 # Legalize the new cells only: every cell that was there before is locked
 # while the placer runs. Left free (run 10), the placer shifted neighbours
