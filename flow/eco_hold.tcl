@@ -371,7 +371,6 @@ namespace eval ::mctf {
 set slew_master [[ord::get_db] findMaster $::env(MCTF_ECO_SLEW_BUFFER)]
 set group_span [expr {$::env(MCTF_ECO_SLEW_SPAN_UM) * [$block getDbUnitsPerMicron]}]
 set slew_buffers 0
-set copies 0
 foreach name $slew_nets {
   if {$name eq ""} continue
   set net [$block findNet $name]
@@ -396,47 +395,54 @@ foreach name $slew_nets {
     lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   }
 
-  # A buffer that drives several groups is copied, one copy at the centre of
-  # each group but the one nearest to it, every copy on the buffer's own
-  # input. The loads then keep the number of cells they had from the input;
-  # only the input net is longer. In a trial on run 17's routed database the
-  # wider margin named 53 nets; 51 were driven by the placement's buffers and
-  # took 328 copies, the other two took 3 buffers. Before the ECO the worst
-  # hold slack through the 37 of them named at FF was +57.7 ps there.
-  set driver_inst [$driver getInst]
-  set driver_master [$driver_inst getMaster]
-  if {[llength $groups] > 1 && [regexp {^BUF} [$driver_master getName]] &&
-      [$driver_inst findITerm A] ne "NULL" && [$driver getMTerm] eq [$driver_master findMTerm Y]} {
-    set input [[$driver_inst findITerm A] getNet]
+  # Loads in several groups: the group nearest to the driver stays on it,
+  # and each other group goes behind a buffer at its centre, on the driver's
+  # net. The loads nearest to the driver keep their delay; the driver's net
+  # then holds a few buffer inputs in place of the far loads.
+  #
+  # Run 19 copied a buffer that drove several groups onto its own input
+  # instead, one copy a group. The copies loaded the input nets, often
+  # driven by a BUFx2 of the placement's buffer trees: 136 pins missed the
+  # slew limit at SS there (worst 0.394 ns at a copy's input), and setup
+  # missed by 44 ps at SS through a BUFx2 that drove 26 pins with 0.276 ns.
+  if {[llength $groups] > 1} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set nearest 0
     set best -1
-    foreach centre $centres index [lsearch -all $centres *] {
+    set index 0
+    foreach centre $centres {
       lassign $centre x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$best < 0 || $distance < $best} {
         set best $distance
         set nearest $index
       }
+      incr index
     }
-    foreach group $groups centre $centres index [lsearch -all $centres *] {
-      if {$index == $nearest} continue
-      set copy [odb::dbInst_create $block $driver_master "eco_copy_$copies"]
-      set local [odb::dbNet_create $block "eco_copy_${copies}_out"]
+    set index 0
+    foreach group $groups centre $centres {
+      if {$index == $nearest} {
+        incr index
+        continue
+      }
+      incr index
+      set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
+      set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $local
       }
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $local
-      ::mctf::place_at $copy {*}$centre
-      lappend added $copy
-      incr copies
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $local
+      ::mctf::place_at $buffer {*}$centre
+      lappend added $buffer
+      incr slew_buffers
     }
-    puts "eco: [llength $loads] loads of $name shared among [llength $groups] copies of [$driver_inst getName] ([$driver_master getName])"
+    puts "eco: [llength $loads] loads of $name in [llength $groups] groups, all but the nearest behind local buffers"
     continue
   }
 
+  # Loads in one group: a buffer at its centre drives them all.
   foreach group $groups centre $centres {
     set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
     set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
@@ -452,7 +458,7 @@ foreach name $slew_nets {
   }
   puts "eco: [llength $loads] loads of $name behind local buffers"
 }
-puts "eco: $slew_buffers slew buffers and $copies buffer copies added"
+puts "eco: $slew_buffers slew buffers added"
 
 # Legalize the new cells only: every cell that was there before is locked
 # while the placer runs. Left free (run 10), the placer shifted neighbours
