@@ -39,25 +39,36 @@ grt: cts
 route: grt
 	$(ORFS) route DONT_USE_CELLS='$(DONT_USE)'
 
-# Hold ECO on the routed database. Its result takes the routed database's
-# place, so that the finishing stage starts from it; the database before the
-# ECO is kept beside it. Should the ECO fail, the routed database goes on
-# unchanged so that the sign-off still gives its verdict, 5_eco.failed says
-# so, and `make signoff` fails at its end.
+# Hold ECO on the routed database, in ECO_ROUNDS rounds. Each round reads
+# the routed database, adds its cells and routes every signal net again; its
+# result takes the routed database's place, so that the next round and the
+# finishing stage start from it, and the database before it is kept beside
+# it (5_3_route_before_eco_ROUND.odb). A second round reads the wiring that
+# the first round's route produced. Should a round fail, the routed database
+# goes on as the rounds before left it so that the sign-off still gives its
+# verdict, 5_eco.failed says so, and `make signoff` fails at its end. A new
+# route (5_3_fillcell.odb) makes every round run again.
+ECO_ROUNDS ?= 1
 eco: route
-	if [ ! -f $(RESULTS)/5_eco.done ] || [ $(RESULTS)/5_route.odb -nt $(RESULTS)/5_eco.done ] || \
-	   [ flow/eco_hold.tcl -nt $(RESULTS)/5_eco.done ]; then \
-	  rm -f $(RESULTS)/5_eco.failed; \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCTF_ECO_STEP=setup DONT_USE_CELLS='$(DONT_USE)' && \
-	     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCTF_ECO_STEP=hold DONT_USE_CELLS='$(DONT_USE)'; then \
-	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb && \
+	if [ ! -f $(RESULTS)/5_eco.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_eco.done ]; then \
+	  rm -f $(RESULTS)/5_eco.failed $(RESULTS)/5_eco_round*.done; \
+	fi
+	if [ -f $(RESULTS)/5_eco.failed ]; then exit 0; fi; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  [ -f $(RESULTS)/5_eco_round$$round.done ] && continue; \
+	  stem=5_4_eco$$( [ $$round -gt 1 ] && echo $$round ); \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_setup MCTF_ECO_STEP=setup MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)' && \
+	     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_hold MCTF_ECO_STEP=hold MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)'; then \
+	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco_$$round.odb && \
 	    cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb && \
 	    cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc || exit 1; \
+	    touch $(RESULTS)/5_eco_round$$round.done; \
 	  else \
-	    echo "eco: FAILED; the routed database goes on without the ECO" | tee $(RESULTS)/5_eco.failed; \
+	    echo "eco: round $$round FAILED; the routed database goes on without it" | tee $(RESULTS)/5_eco.failed; \
+	    break; \
 	  fi; \
-	  touch $(RESULTS)/5_eco.done; \
-	fi
+	done; \
+	touch $(RESULTS)/5_eco.done
 
 final: eco
 	$(ORFS) finish DONT_USE_CELLS='$(DONT_USE)'

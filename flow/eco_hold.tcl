@@ -23,6 +23,10 @@ set slew_list $::env(RESULTS_DIR)/5_eco_slew.txt
 set slow_hold_list $::env(RESULTS_DIR)/5_eco_hold_slow.tsv
 set size_list $::env(RESULTS_DIR)/5_eco_sizes.tsv
 set reach 200.0
+# Cells and nets of a later round get the round in their names (eco2_...),
+# clear of those that an earlier round left in the database.
+set round [expr {[info exists ::env(MCTF_ECO_ROUND)] ? $::env(MCTF_ECO_ROUND) : 1}]
+set ::mctf_prefix [expr {$round > 1 ? "eco$round" : "eco"}]
 
 # The project's SDC is read again on the extracted wiring, as the sign-off
 # reads it, so that the port budgets count from the routed tree's mean
@@ -310,7 +314,7 @@ dict for {name count} $need {
   }
   set iterm [sta::sta_to_db_pin $pin]
   for {set index 0} {$index < $count} {incr index} {
-    lappend added [::mctf::buffer_before $iterm $master "eco_hold_[llength $added]"]
+    lappend added [::mctf::buffer_before $iterm $master "${::mctf_prefix}_hold_[llength $added]"]
   }
 }
 puts "eco: [llength $added] hold buffers added, $short endpoints short of room"
@@ -329,7 +333,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [$net getFirstOutput] ne "NULL" &&
       [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
   lassign [$bterm getFirstPinLocation] found x y
-  set buffer [::mctf::buffer_after $net $port_master "eco_port_$port_buffers"]
+  set buffer [::mctf::buffer_after $net $port_master "${::mctf_prefix}_port_$port_buffers"]
   ::mctf::place_at $buffer $x $y
   lappend added $buffer
   incr port_buffers
@@ -426,8 +430,8 @@ foreach name $slew_nets {
         continue
       }
       incr index
-      set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
-      set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
+      set buffer [odb::dbInst_create $block $slew_master "${::mctf_prefix}_slew_$slew_buffers"]
+      set local [odb::dbNet_create $block "${::mctf_prefix}_slew_${slew_buffers}_out"]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $local
@@ -444,8 +448,8 @@ foreach name $slew_nets {
 
   # Loads in one group: a buffer at its centre drives them all.
   foreach group $groups centre $centres {
-    set buffer [odb::dbInst_create $block $slew_master "eco_slew_$slew_buffers"]
-    set local [odb::dbNet_create $block "eco_slew_${slew_buffers}_out"]
+    set buffer [odb::dbInst_create $block $slew_master "${::mctf_prefix}_slew_$slew_buffers"]
+    set local [odb::dbNet_create $block "${::mctf_prefix}_slew_${slew_buffers}_out"]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $local
@@ -538,7 +542,7 @@ set placed $::env(RESULTS_DIR)/5_eco_placed.odb
 set attempts $::env(MCTF_ECO_ROUTE_ATTEMPTS)
 for {set attempt 1} {1} {incr attempt} {
   write_db $placed
-  set log_file $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  set log_file $::env(LOG_DIR)/5_4_${::mctf_prefix}_route_$attempt.log
   set failed [catch {
     exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(MCTF_ECO_THREADS) \
       $::env(MCTF_FLOW_DIR)/eco_route.tcl >& $log_file

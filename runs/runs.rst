@@ -182,5 +182,24 @@ tree; area is the standard-cell area over the core.
      - 0 router violations
      - load limits met; 19 slew pins over at SS, 46 at FF
 
-Records: ``01-first-synthesis.rst`` to ``18-eco-list.rst`` beside this file
-(run 16 is told in run 17's record).
+   * - 19
+     - ``94947bf`` on run 17's routed database
+     - ECO with load-count slew margins and buffer copies (328 copies, 3 buffers), route clean, final stage, GDS, whole sign-off run
+     - -44.0 (SS, sign-off)
+     - see its record (24 endpoints)
+     - +1.2 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 145,997 cells; 136 slew pins over at SS, 23 at FF; ``SIGNOFF FAIL``
+   * - 20
+     - ``d62d535`` on run 17's routed database
+     - ECO with local buffers behind the driver (330 slew buffers), route reached 0 violations; stopped in the final stage by a machine restart, no verdict
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations
+     - not finished
+
+Records: ``01-first-synthesis.rst`` to ``19-copies.rst`` beside this file
+(run 16 is told in run 17's record, run 20 in run 21's).
