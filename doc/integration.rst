@@ -8,7 +8,7 @@ given in *Interface of the temporal prefilter*, and its design in
 *Specification of the temporal prefilter*. These notes cover what the top
 level must provide and what it receives.
 
-The outline is 196.6 by 275.4 um (width by height, run 17), sized by the
+The outline is 196.6 by 275.4 um (width by height, run 21), sized by the
 floorplan script at 48% utilization from the synthesized netlist with scan
 flops. The LEF gives the final outline.
 
@@ -153,7 +153,7 @@ stubs as the feed points, at TT with the power of the ``workload`` run. The
 block aims at 2%. The top's drop from its own supply to the stubs adds to the
 block's, so the top must budget its own drop as the chip's total allowance less
 the block's 3%. The block's own drop is 1.21% on VDD and 1.32% on VSS
-(run 17).
+(run 21).
 
 Hand-off views
 --------------
@@ -199,17 +199,17 @@ Figures for the top
    * - figure
      - value
    * - outline
-     - 196.6 x 275.4 um, 54,147 um2 (run 17)
+     - 196.6 x 275.4 um, 54,147 um2 (run 21)
    * - standard-cell power, full load, TT
-     - 78.80 mW (``workload``, extracted, run 17); 123.3 mW with the SRAMs
+     - 78.82 mW (``workload``, extracted, run 21); 123.3 mW with the SRAMs
        at their stated power
    * - SRAM power used for IR analysis
      - 29 mW (6 mW for each 256x128, 2 mW for each 256x32, 1 mW for the
        64x28, estimates)
    * - static IR drop at the stubs
-     - 1.21% VDD, 1.32% VSS (limit 3%, run 17)
+     - 1.21% VDD, 1.32% VSS (limit 3%, run 21)
    * - clock insertion delay, ``clk`` and ``cfg_clk``
-     - mean 500.9 ps and 72.3 ps slow, 310.3 ps and 43.9 ps fast (run 17,
+     - mean 501.7 ps and 72.8 ps slow, 310.9 ps and 44.3 ps fast (run 21,
        routed, extracted)
 
 Not provided

@@ -200,6 +200,15 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - not finished
+   * - 21
+     - ``d62d535``, from a clean checkout
+     - whole flow, ECO (91 cells sized, 64 hold, 57 port and 330 slew buffers) routed clean with every signal net rerouted, final stage, GDS, views, whole sign-off run
+     - +17.1 (SS, sign-off)
+     - 0
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 145,996 cells, 20,405 um2; ``SIGNOFF OPEN``, 27 passed, only the offsets goal open
 
-Records: ``01-first-synthesis.rst`` to ``19-copies.rst`` beside this file
+Records: ``01-first-synthesis.rst`` to ``21-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's).

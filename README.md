@@ -10,7 +10,7 @@ judged by the `signoff` command.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 17, cells coloured by unit: engine A red, engine B
+Routed layout of run 21, cells coloured by unit: engine A red, engine B
 orange, loader A purple, loader B pink, mapper blue, lifting lanes green,
 sequencer yellow, clock buffers and gates black, other logic grey. The four
 window banks are the dark blocks in the west, the map and vector SRAMs those
@@ -18,65 +18,58 @@ under the north edge.
 
 ## Targets and results
 
-Figures come from run 17: `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
-from a clean checkout of commit `d924571`, unless a row names another run or
-command. Its ECO sized 91 cells, added 157 buffers and routed every signal
-net again, clean (see `runs/17-clean-run.rst`). Commit `3afa8b1` changes how
-the ECO lists the nets over or near a slew or load limit. Run 18 ran that ECO
-on run 17's routed database, with the sign-off of electrical and slack only
-(`runs/18-eco-list.rst`): it met setup (+15.8 ps at SS), hold (+1.4 ps at
-FF) and every load limit, but 19 pins at SS and 46 at FF went over the slew
-limit (worst 0.345 ns at FF) on a net that the ECO had not touched and its
-reroute made longer. `signoff/pending` follows run 18, the flow's result at
-its commit. The runs are recorded in `runs/`, the main figures of run 17 in
+Figures come from run 21: `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
+from a clean checkout of commit `d62d535`, unless a row names another run or
+command (see `runs/21-clean-run.rst`). Its ECO sized 91 cells, added 64
+hold, 57 scan port and 330 slew buffers, and routed every signal net again,
+clean. Later commits change the ECO's stage only by letting it run in
+rounds (`ECO_ROUNDS`, default 1, which does what run 21 did) and add the
+records. The runs are recorded in `runs/`, the main figures of run 21 in
 `runs/signoff.csv`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `func`, every corner | no negative slack at 1.0 GHz (`clk`) and 250 MHz (`cfg_clk`) | met: +18.1 ps (SS), +149.0 ps (TT), +210.7 ps (FF); the ECO sized 91 cells (was -48.4 ps at SS before it) | run 17 |
-| setup, `shift` | no negative slack at 100 MHz | met: +834.3 ps (SS), +885.9 ps (TT), +913.2 ps (FF) | run 17 |
-| hold, every corner and mode | no negative slack | met: +4.8 ps (SS), +4.1 ps (TT), +1.6 ps (FF), both modes; the ECO added 64 hold buffers | run 17 |
-| predict tile time | at most 42.67 cycles | 42.67 (`workload`) | bench |
-| update tile time | at most 64 cycles | 51.99 (`workload`), 59.67 (`fields`) | bench |
-| predict tile time, every row at a three-word offset | at most 42.67 cycles | 48.33 (`offsets`, a picture 8 tiles wide), a listed miss; see run 14 | bench |
-| latency, target to result | at most 14 cycles | 8 | bench |
-| synthesised cells | at most 150,000 (1.5 times the locked 100,000) | 137,053 cells (124,594 without buffers and ties), 23,362 um2 | run 17 |
-| floorplan | 48% utilization, outline 1.4 : 1, core at least 176 um tall | 47.98% (floorplan check on the final database), die 54,147 um2 | run 17 |
-| gated flops | at least 90% | 98.98% (20,450 of 20,660) | run 17, `scripts/check_cells.py` |
-| SLVT cells | at most 25% | 0.48% (694 of 145,702) | run 17, `scripts/check_cells.py` |
-| clock tree (own measurement) | none set | `clk` insertion 452.8 to 544.8 ps (mean 500.9, skew 92.0) slow, 284.0 to 329.0 ps (mean 310.3, skew 45.0) fast; `cfg_clk` 72.3 ps slow | run 17, `scripts/clock_report.tcl`, extracted |
-| clock slew at the registers | at most 60 ps at TT | 51.3 ps (was 85.2 ps in run 09) | run 17 |
-| port skew | at most 50 ps (`clk`, `func`) | 37.8 ps (SS) | run 17 |
-| line and branch coverage | at least 90% | 99.57% lines, 99.53% branches | run 17, also in CI (`make ci`) |
-| mutants caught | 85% of all, 70% of control | 100%, 85% | run 17 |
-| idle and Haar standard-cell power | at most 15% and 75% of full load | 4.88% and 61.79% (78.80 mW at full load, 3.84 mW idle, 48.69 mW Haar; TT, extracted, propagated clocks, gate-level activity of `workload`, `idle` and `haar`) | run 17, `scripts/power_ratios.py` |
-| power at full load | none set | 123.3 mW in all, of which 44.4 mW SRAMs at their stated power (`workload`, TT, extracted) | run 17 |
-| static IR drop | at most 3% a rail | 1.21% VDD, 1.32% VSS | run 17 |
-| routing | no router violation, no net above M7 | 0 violations, 0 opens, 0 shorts, 703,901 um of wire | run 17 |
-| routed area | none set | 20,370 um2 of standard cells, 6,408 um2 of SRAMs (51.75% of the core), 145,702 instances | run 17 |
-| final netlist against the RTL and the synthesised netlist | proved equal | passed both; 32 of 63,304 RTL compare points rest on 20,000 random cycles | run 17 |
-| gate-level simulation | every bench run passes on the final netlist | passed, 24 of 24 items | run 17 |
-| LVS (metal traced to the cells' pins) | clean | passed | run 17 |
-| DRC | no class beyond a stock block's | passed on the 112 windows that the deck drew of 560 (38,560 markers in 17 rules that stock blocks also break, not judged) | run 17 |
-| electrical | Liberty's and the SDC's limits | missed at FF only: one pin over its load limit, `_180534_/Y` at 23.37 fF against 23.04 (both modes); slew met (worst 0.297 ns against 0.32), every scan port buffered | run 17 |
-| scan flush | every chain shifts | 64 of 64 chains | run 17, `scripts/scan_flush.py` |
-| four-state reset | no control output unknown after reset | passed: 569 samples after release, 6 register reads, on a generic netlist of the RTL | run 17, `make four-state` |
-| hand-off views | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC | built (1,024 reserved M7 tracks open in the LEF) | run 17, `make views` |
+| setup, `func`, every corner | no negative slack at 1.0 GHz (`clk`) and 250 MHz (`cfg_clk`) | met: +17.1 ps (SS), +139.3 ps (TT), +190.6 ps (FF); the ECO sized 91 cells (was -48.4 ps at SS before it) | run 21 |
+| setup, `shift` | no negative slack at 100 MHz | met: +834.9 ps (SS), +887.7 ps (TT), +914.5 ps (FF) | run 21 |
+| hold, every corner and mode | no negative slack | met: +5.3 ps (SS), +3.6 ps (TT), +0.4 ps (FF), both modes; the ECO added 64 hold buffers | run 21 |
+| predict tile time | at most 42.67 cycles | 42.67 (`workload`) | bench, run 21 |
+| update tile time | at most 64 cycles | 51.99 (`workload`), 59.67 (`fields`) | bench, run 21 |
+| predict tile time, every row at a three-word offset | at most 42.67 cycles | 48.33 (`offsets`, a picture 8 tiles wide), a listed miss; see run 14 | bench, run 21 |
+| latency, target to result | at most 14 cycles | 8 | bench, run 21 |
+| synthesised cells | at most 150,000 (1.5 times the locked 100,000) | 137,053 cells (124,594 without buffers and ties) | run 21 |
+| floorplan | 48% utilization, outline 1.4 : 1, core at least 176 um tall | 47.98% (floorplan check on the final database), die 196.6 x 275.4 um, 54,147 um2 | run 21 |
+| gated flops | at least 90% | 98.98% (20,450 of 20,660) | run 21, `scripts/check_cells.py` |
+| SLVT cells | at most 25% | 0.48% (694 of 145,996) | run 21, `scripts/check_cells.py` |
+| clock tree (own measurement) | none set | `clk` insertion 452.8 to 544.7 ps (mean 501.7, skew 91.8) slow, 284.0 to 329.2 ps (mean 310.9, skew 45.2) fast; `cfg_clk` mean 72.8 ps slow | run 21, `scripts/clock_report.tcl`, extracted |
+| clock slew at the registers | at most 60 ps at TT | 50.3 ps (was 85.2 ps in run 09) | run 21 |
+| port skew | at most 50 ps (`clk`, `func`) | 38.5 ps (SS) | run 21 |
+| line and branch coverage | at least 90% | 99.57% lines, 99.53% branches | run 21, also in CI (`make ci`) |
+| mutants caught | 85% of all, 70% of control | 100%, 85% | run 21 |
+| idle and Haar standard-cell power | at most 15% and 75% of full load | 4.88% and 61.81% (78.82 mW at full load, 3.85 mW idle, 48.72 mW Haar; TT, extracted, propagated clocks, gate-level activity of `workload`, `idle` and `haar`) | run 21, `scripts/power_ratios.py` |
+| power at full load | none set | 123.3 mW in all, of which 44.4 mW SRAMs at their stated power (`workload`, TT, extracted) | run 21 |
+| static IR drop | at most 3% a rail | 1.21% VDD, 1.32% VSS | run 21 |
+| routing | no router violation, no net above M7 | 0 violations, 0 opens, 0 shorts, 705,410 um of wire | run 21 |
+| routed area | none set | 20,404.7 um2 of standard cells, 6,407.9 um2 of SRAMs (51.82% of the core), 145,996 cells | run 21 |
+| final netlist against the RTL and the synthesised netlist | proved equal | passed both; 32 of 20,878 RTL registers rest on 64 random runs of 20,000 cycles | run 21 |
+| gate-level simulation | every bench run passes on the final netlist | passed, 24 of 24 items | run 21 |
+| LVS (metal traced to the cells' pins) | clean | passed | run 21 |
+| DRC | no class beyond a stock block's | passed on the 112 windows that the deck drew of 560 (38,481 markers in 17 rules that stock blocks also break, not judged) | run 21 |
+| electrical | Liberty's and the SDC's limits | met in both modes at every corner: slew worst 0.2645 ns at SS (limit 0.32), load worst 20.78 fF at FF (limit 23.04), every port buffered | run 21 |
+| scan flush | every chain shifts | 64 of 64 chains | run 21, `scripts/scan_flush.py` |
+| four-state reset | no control output unknown after reset | passed: 569 samples after release, 6 register reads, on a generic netlist of the RTL | run 21, `make four-state` |
+| hand-off views | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC | built (1,024 reserved M7 tracks open in the LEF) | run 21, `make views` |
 
-Verdict of run 17: `SIGNOFF FAIL` (not signed off), 25 checks passed. Slack
-and electrical failed in that run because pending rows for setup, hold, slew
-and port buffers had nothing left under them, and electrical also for the one
-load miss. With the pending list brought up to date, `signoff run --only
-electrical,slack` on the same database gave slack `PASS` (39 of 39) and
-electrical `OPEN` (the load miss, under its pending row); goals stays open
-for the `offsets` run. `make signoff` failed for the sign-off's verdict only:
-the ECO, views and own checks passed.
+Verdict of run 21: `SIGNOFF OPEN mctf (not signed off)`, 27 checks passed,
+none failed; open: goals, for the `offsets` run under its row in
+`signoff/pending`; not applicable: frozen, antenna, rebuilt, levels,
+faults, record. `make signoff` exits non-zero for that verdict; the ECO,
+the views and every own check passed.
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit `d93ce8e` ("One clock gate for each
 window's loader and engine"), the last commit that changed `rtl/`, which runs
-05 to 17 all used. From here an RTL change needs a reason from a report, a
+05 to 21 all used. From here an RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
 
 Closed:
@@ -87,56 +80,66 @@ Closed:
 * Full RTL at six lanes, with the clock gates, synchronizers and SRAM
   wrappers. Every bench run passes, with 99.57% of lines and 99.53% of
   branches covered and mutants caught above their limits (100% of all,
-  85% of control, run 17); CI runs coverage and
-  mutants with the bench (`make ci`).
+  85% of control, run 21); CI runs coverage and mutants with the bench
+  (`make ci`).
 * Constraints for `func` and `shift`, and the flow from RTL to GDS:
   synthesis that keeps the RTL's register names, the designed floorplan,
   scan swapped in and stitched by location (64 chains), a designed clock
   tree (gates cloned by location and balanced, SRAM clocks on copies of
   their leaf drivers, far registers on their own buffers, `scan_en` free),
   routing with no overflow and no router violation, a scripted ECO on the
-  routed database (setup sizing read at SS, hold, scan port and slew
-  buffers read at FF, every signal net routed again), fill, GDS and the
-  hand-off views, all from `make signoff` on a clean checkout (run 17).
-* Timing: setup and hold are met in both modes at SS, TT and FF (run 17,
-  worst +18.1 ps setup at SS and +1.6 ps hold at FF).
-* The sign-off's checks of function, structure, crossings, equivalence to
-  the synthesised netlist and to the RTL, gate-level simulation, placement,
-  grid, macros, routing, LVS, DRC (on the windows drawn), parasitics,
-  corners, power, IR drop, slack, clocks and constraints pass on run 17.
-* Electrical: every scan port has its buffer (runs 17 and 18); load
-  limits are met in run 18.
-* Own checks on run 17: scan flush (64 of 64 chains), four-state reset run,
-  idle and Haar power ratios (4.88% and 61.79%), gated-flop and SLVT shares,
-  floorplan (including the routed wiring's M7 reservation), and the clock
-  report. Each of the checks among them was seen to fail on a bad input
-  (earlier runs, and run 11 for the routed wiring).
-* The main figures are recorded in `runs/signoff.csv` (run 17, `--record`).
+  routed database (setup sizing read at SS; hold, scan port and slew
+  buffers read at SS and FF; every signal net routed again), fill, GDS and
+  the hand-off views, all from `make signoff` on a clean checkout in
+  3 h 52 min at `NUM_CORES=12` (run 21).
+* Timing: setup and hold are met in both modes at SS, TT and FF (run 21,
+  worst +17.1 ps setup at SS and +0.4 ps hold at FF).
+* Electrical: slew and load limits are met in both modes at every corner,
+  and every scan port has its buffer (run 21). Runs 18 and 19 missed the
+  slew limit after the ECO's reroute; run 21's ECO widens its slew margin
+  by a net's load count and puts the far groups of a net's loads behind
+  local buffers.
+* Every check of the sign-off passes on run 21: lock, design, size, bench, coverage,
+  mutants, structure, crossings, equivalence to the synthesised netlist and
+  to the RTL, gate-level simulation, placement, grid, macros, routing, LVS,
+  DRC (on the windows drawn), parasitics, corners, power, IR drop, slack,
+  clocks, electrical and constraints.
+* Own checks on run 21: scan flush (64 of 64 chains), four-state reset
+  run, idle and Haar power ratios (4.88% and 61.81%), gated-flop and SLVT
+  shares, floorplan (including the routed wiring's M7 reservation), and the
+  clock report. Each of the checks among them was seen to fail on a bad
+  input (earlier runs, and run 11 for the routed wiring).
+* The main figures are recorded in `runs/signoff.csv` (run 21, `--record`).
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-* Slew (run 18): 19 pins over 0.32 ns at SS and TT and 46 at FF, worst
-  `_157875_/B` at 0.345 ns (FF), on a net that met its limit before the ECO.
-  The ECO chooses its buffers from the wiring before it, then routes every
-  signal net again, and does not look at the wiring it produced. Run 17, with
-  the old list, met slew and missed one load limit (`_180534_/Y`, 23.37 fF
-  against 23.04 at FF), which the new list (commit `3afa8b1`) buffers and run
-  18 meets. Next is a check of the limits after the ECO route, with a buffer
-  pass on what it finds. The rest of the sign-off has not run on run 18's
-  database.
 * The `offsets` directed run measures 48.33 cycles a predict tile against
   42.67. Its picture is 8 tiles wide, and there the loader's margin writes
   give each bank 24 writes a tile beside up to 26 reads. No bank cycle is
   lost to arbitration (run 14), so no scheduler setting meets it. A second
   write port or wider words in the window banks would, and both are beyond
-  the frozen RTL. The workload meets 42.67.
+  the frozen RTL. The workload meets 42.67. This is the only item that keeps
+  the verdict at `OPEN`.
 
-Known weaknesses, not sign-off items: the RTL proof leaves 32 compare points
-to random cycles, and some SRAM address inputs are always unknown in its
-random cycles, so they are not compared there; DRC is judged on 112 of 560
-windows; the four-state run uses a generic netlist of the RTL, since Icarus
-does not take the RTL's variable indices into packed arrays; the SRAMs'
-power is their stated figure, not simulated.
+Known weaknesses, not sign-off items:
+
+* Hold at FF has 0.4 ps left (run 21). The ECO chooses its hold, slew and
+  load buffers from its extraction of the wiring before it, then routes
+  every signal net again, and does not read the wiring that this route
+  produces; its 3 ps hold margin and its slew margins are not checked after
+  the route by the ECO itself, only by the sign-off. `ECO_ROUNDS=2` would
+  run the ECO again on the routed result; a second round has not been run.
+* The slew margins by load count (1.5, 1.2, 1.1) come from one pair of
+  routes (run 17's route and run 18's ECO route). The ad-hoc sessions that
+  measured them were not kept as scripts.
+* The RTL proof leaves 32 registers to random cycles, and some SRAM address
+  inputs are always unknown in its random cycles, so they are not compared
+  there.
+* DRC is judged on 112 of 560 windows.
+* The four-state run uses a generic netlist of the RTL, since Icarus does
+  not take the RTL's variable indices into packed arrays.
+* The SRAMs' power is their stated figure, not simulated; their timing
+  views are typical only, covered by a 10% derate.
 
 The block is flat, so there is no flat timing across a hierarchy to run.
 
@@ -172,7 +175,8 @@ cases from the model, `make cts`, `make grt`, `make route`, `make eco`,
 `make gds`, `make views`, `make clock-report`, `make four-state`, and
 `make signoff`: everything from a clean checkout to GDS, then the whole
 sign-off run (output in `build/signoff.log`) with the hand-off views and the
-project's own checks beside it. Run 15 took five hours at `NUM_CORES=12`,
-2 h 12 min of them in the ECO's three route attempts, and detailed routing
-needs about 48 GB of memory, in the flow and in the ECO alike;
+project's own checks beside it. Run 21 took 3 h 52 min at `NUM_CORES=12`,
+of which 1 h 17 min in detailed routing and 1 h 13 min in the ECO, and
+detailed routing needs about 48 GB of memory (with swap), in the flow and
+in the ECO alike; `ECO_ROUNDS=N` runs the ECO N times;
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
