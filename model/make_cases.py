@@ -319,10 +319,13 @@ def gaps():
                 "8 by 2 tiles", steps, data=[(frames, motion)])
 
 
-def offsets():
+OFFSET_WIDTHS = ((8, 110), (16, 112), (64, 113), (120, 114), (240, 115))
+
+
+def offset_pass(width, seed):
     """Every footprint row starts at word offset 8 to 11, so it spans three window words."""
-    source = random.Random(110)
-    width, height = 8, 2
+    source = random.Random(seed)
+    height = 2
     pan = (-2.0, 0.5)
     frames = make_frames(source, width, height, pan, noise=6, contrast=1.0)
     motion = pan_motion(source, width, height, pan)
@@ -331,13 +334,25 @@ def offsets():
         for r in range(height):
             for c in range(width):
                 vector = vectors[r][c]
-                choices = [ix for ix in range(-32, 32) if (16 * c + 32 + ix) % 12 >= 8]
+                choices = [ix for ix in range(-32, 32) if (16 * c + ix) % 12 >= 8]
                 ix = min(choices, key=lambda value: (abs(value - (vector.vx >> 2)), value))
                 vectors[r][c] = Vector(4 * ix + source.randint(0, 3), vector.vy, vector.valid)
     group = mctf.run_group(frames, motion, five_three=True)
+    return pick(group, "forward predict 1"), (frames, motion)
+
+
+def offsets():
+    steps = []
+    data = []
+    for width, seed in OFFSET_WIDTHS:
+        pass_steps, pass_data = offset_pass(width, seed)
+        steps += pass_steps
+        data.append(pass_data)
+    widths = ", ".join(str(width) for width, _ in OFFSET_WIDTHS[1:-1])
     return Case("offsets", "5/3 forward predict of frame 1 with both vectors of every tile at "
-                "(16k + 32 + ix) mod 12 from 8 to 11, 8 by 2 tiles",
-                pick(group, "forward predict 1"), data=[(frames, motion)])
+                "(16k + ix) mod 12 from 8 to 11, 8 by 2 tiles, then the same on pictures "
+                f"{widths} and {OFFSET_WIDTHS[-1][0]} tiles wide and 2 tiles high",
+                steps, data=data)
 
 
 def edges():
@@ -538,8 +553,8 @@ def readme_text(cases):
         "committed files, replays each folder's streams against its expected results and runs",
         "the zero-threshold round trip (Haar and 5/3) on every case's frames.",
         "",
-        "Samples outside the picture are padded by replicating the nearest picture sample, for",
-        "frames and high bands alike, and so are the columns beyond the last tile's footprint.",
+        "Rows outside the picture are padded by replicating the nearest picture row, for frames",
+        "and high bands alike, which is also what the block does with columns outside the picture.",
         "Picture samples are zero-extended and band values sign-extended, and unused fields are",
         "0, except where a case checks that the block ignores a field. In ``registers`` and",
         "``edges`` the container bits above those that the block reads (15 to 10 of a picture",

@@ -5,7 +5,6 @@ from dataclasses import dataclass
 TILE = 16
 WINDOW_ROWS = 24
 WINDOW_TOP = -4
-WINDOW_LEFT = -32
 TARGET_BEATS = 32
 
 PICTURE_MAX = 1023
@@ -420,12 +419,19 @@ def group_columns(update):
 
 def group_count(width, update):
     if update:
-        return width + 4
-    return -(-(TILE * width + 64) // 48)
+        return width
+    return -(-width // 3)
+
+
+def group_beats(width, update, group):
+    """Beats of one window row in a group; a predict row's last group may be short."""
+    if update:
+        return 1
+    return min(3, width - 3 * group)
 
 
 def window_beat_count(width, height, update):
-    return height * group_count(width, update) * WINDOW_ROWS * group_columns(update) // 16
+    return height * WINDOW_ROWS * width
 
 
 def vector_beat_count(width, height, update):
@@ -478,15 +484,14 @@ def container(value, band, filler):
 
 def window_beats(step, filler=None):
     columns = group_columns(step.update)
-    groups = group_count(step.width, step.update)
     band = step.update
     beats = []
     for tile_row in range(step.height):
-        for group in range(groups):
+        for group in range(group_count(step.width, step.update)):
             for window_row in range(WINDOW_ROWS):
                 row = TILE * tile_row + WINDOW_TOP + window_row
-                for part in range(columns // 16):
-                    first = WINDOW_LEFT + columns * group + 16 * part
+                for part in range(group_beats(step.width, step.update, group)):
+                    first = columns * group + 16 * part
                     beat = 0
                     for m in range(16):
                         sample = padded_sample(step.window_a, row, first + m)
@@ -599,10 +604,8 @@ def replay_pass(descriptor, width, height, windows, vectors, targets):
     if inverse:
         sign = -sign
     columns = group_columns(update)
-    groups = group_count(width, update)
-    parts = columns // 16
-    row_beats = groups * WINDOW_ROWS * parts
-    sweep = groups * columns
+    sweep = TILE * width
+    row_beats = WINDOW_ROWS * width
 
     def window_value(bits):
         return sign_extend(bits, 12) if update else bits & 0x3FF
@@ -610,14 +613,17 @@ def replay_pass(descriptor, width, height, windows, vectors, targets):
     results = []
     for tile_row in range(height):
         window = [[[0] * sweep for _ in range(WINDOW_ROWS)] for _ in range(2)]
-        for index in range(row_beats):
-            beat = windows[tile_row * row_beats + index]
-            group, rest = divmod(index, WINDOW_ROWS * parts)
-            window_row, part = divmod(rest, parts)
-            for m in range(16):
-                column = columns * group + 16 * part + m
-                window[0][window_row][column] = window_value(beat >> (16 * m))
-                window[1][window_row][column] = window_value(beat >> (256 + 16 * m))
+        index = tile_row * row_beats
+        for group in range(group_count(width, update)):
+            parts = group_beats(width, update, group)
+            for window_row in range(WINDOW_ROWS):
+                for part in range(parts):
+                    beat = windows[index]
+                    index += 1
+                    for m in range(16):
+                        column = columns * group + 16 * part + m
+                        window[0][window_row][column] = window_value(beat >> (16 * m))
+                        window[1][window_row][column] = window_value(beat >> (256 + 16 * m))
 
         if update:
             first = tile_row * 3 * (width + 4)
@@ -629,7 +635,7 @@ def replay_pass(descriptor, width, height, windows, vectors, targets):
 
         for tile_column in range(width):
             tile = tile_row * width + tile_column
-            origin = TILE * tile_column - WINDOW_LEFT
+            origin = TILE * tile_column
             if update:
                 operands = [replay_gather(window[side], blocks, side, width, height,
                                           tile_row, tile_column, origin, thresholding)
@@ -660,18 +666,21 @@ def replay_pass(descriptor, width, height, windows, vectors, targets):
 
 
 def replay_predict(window, vector, origin):
+    """Columns outside the picture take the edge column, as the block's rotator does."""
     ix = vector.vx >> 2
     fx = vector.vx & 3
     iy = vector.vy >> 2
     fy = vector.vy & 3
+    last = len(window[0]) - 1
     values = []
     for y in range(TILE):
         top = window[y + iy - WINDOW_TOP]
         bottom = window[y + iy + 1 - WINDOW_TOP]
         row = []
         for x in range(TILE):
-            column = origin + x + ix
-            row.append(bilinear(top[column], top[column + 1], bottom[column], bottom[column + 1], fx, fy))
+            left = clip(origin + x + ix, 0, last)
+            right = clip(origin + x + ix + 1, 0, last)
+            row.append(bilinear(top[left], top[right], bottom[left], bottom[right], fx, fy))
         values.append(row)
     return values
 

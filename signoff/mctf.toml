@@ -132,5 +132,21 @@ figure = "bench_offsets_predict_tile_cycles"
 max = 42.67
 
 [[goal]]
+figure = "bench_offsets_16_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_64_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_120_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_240_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
 figure = "bench_fields_update_tile_cycles"
 max = 64
