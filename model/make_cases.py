@@ -319,13 +319,38 @@ def gaps():
                 "8 by 2 tiles", steps, data=[(frames, motion)])
 
 
-OFFSET_WIDTHS = ((8, 110), (16, 112), (64, 113), (120, 114), (240, 115))
+# Width, height and seed of each offsets pass. The first is the 8-wide pass of the
+# run's own figure. Widths 2, 4, 5, 7 and 10 cannot meet the predict tile time at these
+# offsets (see the specification's bank budget), and 13 is the tightest width that can.
+OFFSET_PASSES = ((8, 2, 110), (16, 2, 112), (64, 2, 113), (120, 2, 114), (240, 2, 115),
+                 (2, 2, 116), (4, 2, 117), (5, 2, 118), (7, 2, 119), (10, 2, 120), (13, 4, 121))
 
 
-def offset_pass(width, seed):
-    """Every footprint row starts at word offset 8 to 11, so it spans three window words."""
+def busier_bank_reads(step):
+    """Busier bank's reads of each tile and side, with footprint columns clamped."""
+    last = TILE * step.width - 1
+    counts = []
+    for vectors in (step.vectors_a, step.vectors_b):
+        for r in range(step.height):
+            for c in range(step.width):
+                vector = vectors[r][c]
+                ix, fx, iy, fy = vector.vx >> 2, vector.vx & 3, vector.vy >> 2, vector.vy & 3
+                reads = [0, 0]
+                for y in range(TILE + (fy != 0)):
+                    window_row = y + iy - mctf.WINDOW_TOP
+                    start = TILE * c + ix
+                    first = mctf.clip(start, 0, last) // 12
+                    end = mctf.clip(start + TILE - (fx == 0), 0, last) // 12
+                    for word in range(first, end + 1):
+                        reads[(word + window_row) % 2] += 1
+                counts.append(max(reads))
+    return counts
+
+
+def offset_pass(width, height, seed):
+    """Every footprint row inside the picture starts at word offset 8 to 11, so it spans
+    three window words."""
     source = random.Random(seed)
-    height = 2
     pan = (-2.0, 0.5)
     frames = make_frames(source, width, height, pan, noise=6, contrast=1.0)
     motion = pan_motion(source, width, height, pan)
@@ -334,9 +359,13 @@ def offset_pass(width, seed):
         for r in range(height):
             for c in range(width):
                 vector = vectors[r][c]
-                choices = [ix for ix in range(-32, 32) if (16 * c + ix) % 12 >= 8]
+                choices = [ix for ix in range(-32, 32) if (16 * c + ix) % 12 >= 8
+                           and 0 <= 16 * c + ix and 16 * c + ix + 16 < 16 * width]
+                if not choices:
+                    choices = [ix for ix in range(-32, 32) if (16 * c + ix) % 12 >= 8]
                 ix = min(choices, key=lambda value: (abs(value - (vector.vx >> 2)), value))
-                vectors[r][c] = Vector(4 * ix + source.randint(0, 3), vector.vy, vector.valid)
+                vectors[r][c] = Vector(4 * ix + source.randint(1, 3), 4 * (vector.vy >> 2)
+                                       + source.randint(1, 3), vector.valid)
     group = mctf.run_group(frames, motion, five_three=True)
     return pick(group, "forward predict 1"), (frames, motion)
 
@@ -344,15 +373,17 @@ def offset_pass(width, seed):
 def offsets():
     steps = []
     data = []
-    for width, seed in OFFSET_WIDTHS:
-        pass_steps, pass_data = offset_pass(width, seed)
+    for width, height, seed in OFFSET_PASSES:
+        pass_steps, pass_data = offset_pass(width, height, seed)
         steps += pass_steps
         data.append(pass_data)
-    widths = ", ".join(str(width) for width, _ in OFFSET_WIDTHS[1:-1])
+    reads = [count for step, _ in steps for count in busier_bank_reads(step)]
+    sizes = ", ".join(f"{width} by {height}" for width, height, _ in OFFSET_PASSES[1:])
     return Case("offsets", "5/3 forward predict of frame 1 with both vectors of every tile at "
-                "(16k + ix) mod 12 from 8 to 11, 8 by 2 tiles, then the same on pictures "
-                f"{widths} and {OFFSET_WIDTHS[-1][0]} tiles wide and 2 tiles high",
-                steps, data=data)
+                "(16k + ix) mod 12 from 8 to 11, inside the picture where it fits, and fx and "
+                f"fy nonzero, 8 by 2 tiles, then the same on {sizes} tiles; the busier bank "
+                f"reads 26 words on {reads.count(26)} of {len(reads)} tile sides and at most "
+                f"{max(reads)}", steps, data=data)
 
 
 def edges():
@@ -394,12 +425,36 @@ def edges():
     tall = mctf.run_group(tall_frames, tall_motion, five_three=True, threshold_inverse=True)
     steps += pick(tall, "forward predict 1", "forward update 2")
 
+    # Right edge: the last column far above the rest, so that a fetch past it or a
+    # missed replication shows, with the last two tiles' vectors at every word offset
+    data = [(frames, motion), (tall_frames, tall_motion)]
+    for width in (4, 5, 6):
+        bright = make_frames(source, width, 3, pan, noise=6, contrast=1.0)
+        for frame in bright:
+            for row in frame:
+                row[:] = [min(value, 500) for value in row[:-1]] + [mctf.PICTURE_MAX]
+        bright_motion = pan_motion(source, width, 3, pan)
+        choice = 0
+        for toward in ("previous", "next"):
+            vectors = getattr(bright_motion[1], toward)
+            for r in range(3):
+                for c in (width - 2, width - 1):
+                    ix = (0, 4, 8, 11, 16, 31)[choice % 6]
+                    fx = (0, 1, 3)[choice % 3]
+                    choice += 1
+                    vectors[r][c] = Vector(4 * ix + fx, vectors[r][c].vy, vectors[r][c].valid)
+        steps += pick(mctf.run_group(bright, bright_motion, five_three=True), "forward predict 1")
+        data.append((bright, bright_motion))
+
     filler = mctf.Filler(random.Random(1111), high_bits=True, haar_b=True, outside_blocks=True)
     return Case("edges", "5/3 and Haar predict and update passes, forward and inverse with "
                 "nonzero thresholds, every edge block's vectors pointing out of the picture, "
                 "decoy vectors on blocks outside the frame, filled ignored bits, 3 by 3 tiles, "
-                "then 5/3 forward predict and update on 1 by 18 tiles in the same way",
-                steps, filler, [(frames, motion), (tall_frames, tall_motion)])
+                "then 5/3 forward predict and update on 1 by 18 tiles in the same way, then "
+                "5/3 forward predicts on 4, 5 and 6 by 3 tiles whose last column is 1023 and "
+                "the rest at most 500, with the last two tiles' vectors at ix of 0, 4, 8, 11, "
+                "16 and 31 and fx of 0, 1 and 3",
+                steps, filler, data)
 
 
 def idle():
