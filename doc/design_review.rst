@@ -8,7 +8,12 @@ kept, and the plan was revised for each of them before the RTL was begun. The
 findings are R1 to R9 and the two minor items m1 and m2. F1 to F4 come from a
 second review of the plan, which worked further cases through it in the same
 way. A later change to the architecture gets the same review, and L1 to L3 are
-the faults that the first bench runs and layouts showed in the design.
+the faults that the first bench runs and layouts showed in the design. R10 is
+a fault of the bank budget that the ``offsets`` run showed. The change that
+answers it, a window stream of picture columns only with the columns outside
+the picture repeated in the engines, was reviewed on paper from the
+requirements, the specification and the proposed change alone before it was
+built, and C1 to C7 are that review's findings.
 
 Run names refer to the testbench runs in *Specification of the temporal
 prefilter* (section Verification).
@@ -88,10 +93,7 @@ prefilter* (section Verification).
        33 to 42 cycles a tile), and ``LANES`` is 6, so the tile time is 42.67
        cycles.
      - ``workload``'s ``predict_tile_cycles``, and ``offsets`` with every
-       footprint row at a three-word offset. The ``offsets`` run misses
-       (48.33 cycles), because its picture is 8 tiles wide and the margin
-       writes raise a bank's writes to 24 a tile (Bank budget in the
-       specification).
+       footprint row at a three-word offset (see R10)
    * - R8
      - Between reserved M7 tracks only a 0.032 um wire fits. An M8 strap
        2.7 um from the nearest M6 strap drops about 5 mV (0.7%) in M7 alone,
@@ -111,6 +113,83 @@ prefilter* (section Verification).
        and the outline is sized at 48% on the netlist after scan insertion.
      - CI floorplan check (utilization, outline ratio, core height, macro
        orientation)
+   * - R10
+     - A predict pass 8 tiles wide with every footprint row at a three-word
+       offset. The loader writes the DMA-padded margins and rounds each row
+       up to whole 48-column groups, so a bank takes 24 writes a tile beside
+       26 reads, and the ``offsets`` run measured 48.33 cycles a tile. A 4K
+       chroma plane (120 tiles) would need 42.8.
+     - high
+     - The window stream carries picture columns only, and rows end at word
+       granularity (a last group of 1, 2 or 3 beats a row). The engines clamp
+       footprint columns to the picture and repeat the edge sample. A bank
+       takes 16 to 16.5 writes a tile at 8 tiles and wider.
+     - ``offsets`` at 8, 16, 64, 120 and 240 tiles wide: 42.67 except 16
+       (42.74, a listed miss)
+   * - C1
+     - The writes are ``16 + 8 / W`` or ``16 + 4 / W`` a tile when ``W mod 3``
+       is 1 or 2, so with 26 reads pictures 2, 4, 5, 7 and 10 tiles wide
+       still need 42.8 to 44 cycles a tile.
+     - medium
+     - None in the design. The interface's throughput target names the
+       widths at which the banks leave room for it.
+     - ``offsets`` passes at 2, 4, 5, 7 and 10 tiles wide (43.00, 42.71,
+       42.78, 42.85 and 43.05, printed without a limit)
+   * - C2
+     - Footprint offsets become ``(16k + ix) mod 12``, so the old ``offsets``
+       vectors fall on two-word offsets and the run would pass without the
+       worst case. Edge tiles whose footprints leave the picture read fewer
+       words.
+     - medium
+     - The ``offsets`` vectors are chosen for the new offsets, inside the
+       picture where the tile allows it, with ``fx`` and ``fy`` nonzero.
+     - ``offsets``, whose case counts 26 reads on the busier bank on every
+       tile side
+   * - C3
+     - At 8 tiles wide the budget leaves 0.17 cycles a tile, 1.33 a tile row,
+       for every row start and the pass start.
+     - medium
+     - The pass's first tile waits for the second group, since tiles 2 to 4
+       need it and the stream delivers it 72 beats after the first. Row starts
+       need no wait, because the next row's groups load early.
+     - ``offsets`` at 8 by 2 (42.67) and 13 by 4 (42.71, two cycles over the
+       lane bound)
+   * - C4
+     - The window stream's column range, group count and beat count change,
+       and a DMA built to the old stream is not detected. It would be read 32
+       columns off, with no error set.
+     - medium
+     - Interface sections Window stream, Passes and Operation changed
+       together with the model and every case. The DMA and the block must
+       change together, and the block has no format bit.
+     - every bench run, and the testbench's check of each pass's beat count
+       (``24 width height``) against the interface
+   * - C5
+     - Columns outside the picture are repeated by the block, but rows are
+       padded by the DMA. Corner samples equal a two-dimensional edge
+       repetition only if the DMA repeats rows too.
+     - medium
+     - The interface requires rows outside the picture to be padded by
+       repeating the nearest picture row.
+     - every case pads rows that way. No run pads rows any other way.
+   * - C6
+     - Only the right-edge clamp keeps fetches off word places that a short
+       last group never writes, which hold older groups' words, and off the
+       zero fill.
+     - low
+     - The fetch covers the clamped columns only, and the rotator repeats
+       column ``16 width - 1``.
+     - ``edges`` passes at 4, 5 and 6 by 3 tiles with a last column of 1023
+       and the rest at most 500, the last two tiles at ``ix`` 0 to 31 and
+       ``fx`` 0, 1 and 3, after passes of other widths
+   * - C7
+     - The loader's count of beats in a short group is control state. A
+       reset in mid-pass leaves stale words in unwritten places.
+     - low
+     - The count is reset with the loader, and a new pass writes its first
+       group before any read.
+     - ``core_reset`` (4 tiles wide, so its rows end in a short group). A
+       reset exactly at a short group's first beat is not aimed at.
    * - m1
      - A rounded ``ux`` of +32 in 6 bits wraps to -32 and connects the wrong
        block.

@@ -226,7 +226,9 @@ position ``(x, y)`` is::
    a = ((4-fx)(4-fy) p00 + fx (4-fy) p01 + (4-fx) fy p10 + fx fy p11 + 8) >> 4
 
 where ``W(row, column)`` is the window sample relative to the tile's top-left
-sample.
+sample. A column left of the picture takes the sample of picture column 0 in
+the same row, and a column right of it the sample of the last column. Rows
+above and below the picture are the DMA's padded rows (see Window stream).
 
 Update operands are gathered at integer positions. Each odd block ``c`` in the
 neighbourhood of the tile (block columns -2 to +2 and block rows -1 to +1
@@ -254,10 +256,10 @@ operands. ``win_data[16m+15:16m]`` is window A's column ``c0 + m`` and
 ``win_data[256+16m+15:256+16m]`` is window B's. Predict passes read the low
 10 bits of each container and update passes the low 12.
 
-For tile row ``j`` the DMA sends a sweep of window rows ``16j - 4`` to
-``16j + 19`` (24 rows) and picture columns ``-32`` onwards, in column groups
-of ``G`` columns: ``G = 48`` in predict passes and ``G = 16`` in update
-passes. A tile row has ``NG`` groups:
+For tile row ``j`` the DMA sends window rows ``16j - 4`` to ``16j + 19`` (24
+rows) over the picture's columns 0 to ``16 width - 1``, in column groups of
+``G`` columns: ``G = 48`` in predict passes and ``G = 16`` in update passes. A
+tile row has ``NG`` groups:
 
 .. list-table::
    :header-rows: 1
@@ -268,24 +270,25 @@ passes. A tile row has ``NG`` groups:
      - beats a group
    * - predict
      - 48
-     - ceil((16 width + 64) / 48)
-     - 72
+     - ceil(width / 3)
+     - 72, and 24, 48 or 72 in the row's last group for ``width mod 3`` of 1, 2
+       and 0
    * - update
      - 16
-     - width + 4
+     - width
      - 24
 
-Group ``n`` covers columns ``-32 + G n`` to ``-32 + G n + G - 1``, so the
-groups of a tile row cover columns -32 to ``16 width + 31`` and more, which is
-the footprint of every tile of the row. Within a
-group the rows go from top to bottom, and within a row the beats go from left
-to right (three beats a row in predict passes, one in update passes). Tile row
-``j + 1`` follows tile row ``j`` without a gap, so a pass carries
-``height * NG`` groups. Samples outside the picture are padded by the DMA,
-with any values for the columns beyond the last tile's footprint.
+Group ``n`` covers columns ``G n`` to ``G n + G - 1``, and the last predict
+group of a row stops at column ``16 width - 1``. Within a group the rows go
+from top to bottom, and within a row the beats go from left to right (up to
+three beats a row in predict passes, one in update passes). Tile row ``j + 1``
+follows tile row ``j`` without a gap, so a pass carries ``24 width height``
+window beats. Rows above and below the picture must be padded by repeating the
+nearest picture row, for frames and high bands alike, which is the padding the
+block applies to columns.
 
-For ``width = 64`` a predict tile row has 23 groups (1656 beats) and an update
-tile row 68 groups (1632 beats).
+For ``width = 64`` a predict tile row has 22 groups (the last of one beat a
+row) and an update tile row 64 groups, 1536 beats each.
 
 Target and result streams
 -------------------------
@@ -408,8 +411,8 @@ Operation
 While no pass runs, ``win_ready``, ``tgt_ready`` and ``vec_ready`` are 0 and
 ``res_valid`` is 0. Once a pass has started, each stream accepts exactly the
 beats of that pass, in the orders above, and then no more until the next
-start. The window and vector streams may take the last beats of a
-pass, those past the last tile's footprint, after the pass's last result
+start. The vector stream may take the last beats of an update pass, those of
+block columns ``width`` and ``width + 1``, after the pass's last result
 beat. Window and vector beats may run ahead of the targets as far as the
 block's buffers allow. A target beat is accepted only when the operands for
 all its samples are ready, so its result follows within the latency below.
@@ -427,7 +430,12 @@ Throughput targets
 With every stream valid and ``res_ready`` high, a predict pass produces a tile
 every ``256 / 6 = 42.67`` cycles after its first tile, tile row starts
 included, and an update pass averages at most 64 cycles a tile over the whole
-pass on the testbench's motion fields.
+pass on the testbench's motion fields. At the worst footprint offsets (every
+row three words) the window banks leave room for this only on pictures 1, 3,
+6, 8, 9 and 11 or more tiles wide. There the block meets it at 8, 64, 120 and
+240 tiles wide, and misses by two cycles a pass at 16 by 2 tiles
+(42.74) and 13 by 4 (42.71), a listed miss (*Specification of the temporal
+prefilter*, section Bank budget).
 
 Back-pressure
 ~~~~~~~~~~~~~

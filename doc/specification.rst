@@ -244,10 +244,15 @@ Window
 A window holds one operand frame around the current tile row, in 24 rows and a
 sliding range of columns. The rows run from -4 to +19 around the tile, because
 a predict vector reaches ``iy = -4`` to ``+3`` and the interpolation needs one
-row below. The columns start at -32 for the same reason (``ix = -32`` to
-``+31``, plus one column to the right), so the footprint of tile ``k`` is sweep
-columns ``16k`` to ``16k + 79``, where sweep column 0 is picture column -32.
-Update passes need the same rows and columns, as shown above.
+row below. Rows outside the picture come padded from the DMA. The window holds
+picture columns only. A predict footprint row of tile ``k`` starts at picture
+column ``s = 16k + ix`` (``ix = -32`` to ``+31``) and takes 17 columns, or 16
+when ``fx = 0``. The engine fetches the words that hold the columns clamped to
+0 to ``16 width - 1``, and the rotator repeats the edge column's sample into
+the positions outside the picture. For tile 0 with ``ix = -5`` the first five
+positions take column 0 and the rest columns 0 to 11. Update passes read only
+samples of blocks inside the frame (see Update connection), so their reads
+never leave the picture and need no clamp.
 
 The window stores its samples in words of 128 bits, packed by pass type:
 
@@ -270,9 +275,13 @@ The window stores its samples in words of 128 bits, packed by pass type:
      - 2
      - 10
 
-A predict group of 48 columns is three window beats wide, so the loader always
-has whole words to write (the macros have no write mask). Twelve samples a word
-is what makes the predict bank budget close (see Memories).
+Group ``n`` of a tile row holds picture columns ``G n`` to ``G n + G - 1``. A
+predict group of 48 columns is three window beats wide, so the loader has whole
+words to write (the macros have no write mask). The last predict group of a
+row holds the rest of the picture, one, two or three beats a row for ``width
+mod 3`` of 1, 2 and 0. The loader then writes words 0 and 1 or words 0 to 2,
+with zero fill after the last column, and never writes the others. Twelve
+samples a word is what makes the predict bank budget close (see Memories).
 
 Circular addressing
 ~~~~~~~~~~~~~~~~~~~
@@ -300,6 +309,18 @@ places. Two counts keep the loader and the engine apart:
   future read can still need, and the loader writes no word of group ``g``
   unless ``g < group_floor + SLOTS``.
 
+A predict tile ``k`` needs groups ``floor(c(16k - 32) / 48)`` to
+``floor(c(16k + 47) / 48)`` of its row, where ``c`` clamps a column to the
+picture, and an update tile needs groups ``max(k - 2, 0)`` to
+``min(k + 2, width - 1)``. The first tile of a pass also waits for the pass's
+second group. Its own footprint needs only group 0, but tiles 2 to 4 need
+group 1, which the window stream delivers 72 beats later, and the lanes would
+otherwise start early and then wait.
+
+A word place that a short group leaves unwritten holds an older group's word.
+No fetch reaches it, because the clamp keeps every fetch inside the picture's
+last column.
+
 Next tile row
 ~~~~~~~~~~~~~
 
@@ -308,25 +329,23 @@ next row's first groups are loaded into free word places while the current
 row's last tiles run. We show that the first footprint of the next row always
 fits.
 
-In predict passes, tile ``k`` needs groups ``floor(16k / 48)`` to
-``floor((16k + 79) / 48)``, which is two groups when ``16k mod 48`` is 0 or 16
-and three when it is 32. A tile row has ``NG = ceil((16 * width + 64) / 48)``
-groups, and ``NG - 1`` is the last tile's highest group. While the last
-tile runs, ``group_floor`` is at least its lowest group ``n_lo``, and since a
-tile spans at most three groups, ``NG - n_lo`` is at most 3. The next row's first tile needs its groups 0 and 1,
-which are pass groups ``NG`` and ``NG + 1`` of the current row's count. Both are
-below ``n_lo + 5``, since ``NG + 1 <= n_lo + 4``.
+In predict passes a tile row has ``NG = ceil(width / 3)`` groups, and the last
+tile's highest group is ``NG - 1``. While the last tile runs, ``group_floor``
+is at least its lowest group ``n_lo``, and ``NG - n_lo`` is 1 when ``width mod
+3 = 0`` and 2 otherwise. The next row's first tile needs only its group 0,
+which is pass group ``NG`` of the current row's count, and ``NG <= n_lo + 2``
+leaves two of the five slots to spare.
 
-In update passes tile ``k`` needs groups ``k`` to ``k + 4``, and
-``NG = width + 4``. While the last tile runs, ``group_floor`` is ``width - 1``,
-and the next row's first tile needs groups ``width + 4`` to ``width + 8``, all
-below ``width - 1 + 10``.
+In update passes ``NG = width``. While the last tile runs, ``group_floor`` is
+``max(width - 3, 0)``, and the next row's first tile needs groups ``width`` to
+``width + min(2, width - 1)``, all below ``width - 3 + 10``.
 
-For ``width = 64`` in a predict pass, ``NG = 23`` and the last tile uses groups
-21 and 22. The slots then hold groups 21 to 25, and the next row's first tile
-needs 23 and 24. The tightest case is a predict row with ``width mod 3 = 0``,
-where the last tile spans three groups and the next row's two groups fill the
-remaining slots exactly.
+For ``width = 64`` in a predict pass, ``NG = 22`` and the last tile uses groups
+20 and 21 (the last one of a single beat a row). The slots then hold groups 20
+to 24, and the next row's first tile needs group 22. Within a row, a tile's
+highest group is at most two above the lowest group of the tile before it (five
+in update passes), so the next tile can always be loaded while the current one
+runs.
 
 Streams and vectors
 ~~~~~~~~~~~~~~~~~~~
@@ -336,8 +355,9 @@ the temporal prefilter*. Inside the block a window beat is split into window
 A's 16 columns and window B's, and the sequencer hands each half to its loader.
 In predict passes the sequencer sends a vector beat's two vectors to the
 operand engines and its threshold to the lifting side. In update passes it
-sends the whole beat to the mapper. The frame-store DMA pads at picture edges,
-so the block does not clip a vector or an address.
+sends the whole beat to the mapper. The frame-store DMA pads rows at the top
+and bottom picture edges, and the engines clamp predict columns (see Window).
+No vector is clipped.
 
 Units and pipeline
 ------------------
@@ -400,10 +420,11 @@ Operand engine
 ~~~~~~~~~~~~~~
 
 In a predict pass the engine fetches 17 footprint rows for each tile. Each
-fetch reads two or three consecutive words of one window row through per-bank
+fetch reads one to three consecutive words of one window row through per-bank
 read queues, so the banks work independently and writes fill the idle bank
-cycles. The SRAM output is registered, rotated to the 17 samples of the row, and
-turned into 16 H values. The engine keeps the previous row's H values and pushes
+cycles. The SRAM output is registered, rotated to the 17 samples of the row,
+registered again while the edge sample is repeated where the footprint leaves
+the picture, and turned into 16 H values. The engine keeps the previous row's H values and pushes
 each output row's pair (``H_top``, ``H_bot`` and ``fy``) into a row-pair queue.
 
 The gearbox then takes the next six sample positions from the queue's head and
@@ -503,11 +524,11 @@ single port. We count one operand window's busier bank for each tile.
 
 In a predict pass the window advances 16 columns a tile. Over 24 rows that is
 384 samples, or 32 words at 12 a word, 16 on each bank. A footprint row of 17
-samples starts at word offset ``o = (16k + 32 + ix) mod 12``. It spans two words
-(one on each bank) for ``o`` from 0 to 7, and three words for ``o`` from 8 to
-11. Over the 17 rows of a tile, the bank that takes two words alternates, so
-the busier bank reads 17 words (two-word offsets) to 9 x 2 + 8 = 26 words
-(three-word offsets).
+samples inside the picture starts at word offset ``o = (16k + ix) mod 12``. It
+spans two words (one on each bank) for ``o`` from 0 to 7, and three words for
+``o`` from 8 to 11. Over the 17 rows of a tile, the bank that takes two words
+alternates, so the busier bank reads 17 words (two-word offsets) to
+9 x 2 + 8 = 26 words (three-word offsets).
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +539,9 @@ the busier bank reads 17 words (two-word offsets) to 9 x 2 + 8 = 26 words
      - bank cycles a tile
      - tile time
    * - predict
-     - 16
+     - 16 to 16.5
      - 17 to 26
-     - 33 to 42
+     - 33 to 42.5
      - 42.67
    * - update, smooth field
      - 24
@@ -528,27 +549,40 @@ the busier bank reads 17 words (two-word offsets) to 9 x 2 + 8 = 26 words
      - about 48
      - 64 on average
 
-The 16 writes hold for a wide picture only. The loader also writes the
-windows' margins, 3 x ceil((W + 4) / 3) column groups for a row of W tiles, so a
-bank takes ``16 x 3 x ceil((W + 4) / 3) / W`` writes a tile. That is 16.4 at
-4K (240 tiles), 17.25 at 64 tiles and 24 at 8 tiles. The ``offsets`` run uses
-a picture 8 tiles wide, where the busier bank needs about 48 cycles a tile,
-and it measures 48.33 cycles (a listed miss). Scheduler depths and write
-priorities were tried in simulation and changed nothing by more than a cycle,
-since no port cycle is lost to arbitration. Meeting 42.67 on narrow pictures
-would need a separate write port or wider words in the window banks.
+The writes follow from the window stream carrying picture columns only. A row
+of ``W`` tiles is ``ceil(4W / 3)`` words, so a bank takes
+``12 x ceil(4W / 3) / W`` writes a tile, which is 16 when ``W mod 3 = 0``,
+``16 + 8 / W`` when it is 1 and ``16 + 4 / W`` when it is 2. That is 16.5 at
+16 tiles, 16.125 at 64 and 16 at 120 (a 4K chroma plane) and 240. With 26
+reads the busier bank then needs 42.5 cycles a tile at 8 and 16 tiles and 42 at
+120 and 240, against the 42.67 of the lanes. At 2, 4, 5, 7 and 10 tiles it
+needs more (44, 44, 42.8, 43.1 and 42.8), so pictures that narrow miss the tile
+time at the worst offsets. The ``offsets`` run measures every one of these
+widths.
 
-Six lanes leave 0.67 cycles of margin at the worst offsets. Eight lanes would
-give 32 cycles, which no schedule reaches, because a predict tile needs at
-least 16 writes and 17 reads on one bank. Seven would give 36.6 cycles, which
-the three-word offsets (up to 42) miss. This is why ``LANES`` is 6, the lowest
-count that the specification allows and the only one that meets the tile time
-at every offset.
+At 16 tiles the bank is busy 99.6% of the time, and contention between the
+loader's writes and the reads costs the 16-wide pass two cycles (42.74 cycles
+a tile, a listed miss). A pass of 32 tiles has 31 tile intervals, so whole
+cycles keep even a schedule at the lane bound at 1323 cycles, or 42.68. Read
+and write priority settings were tried in simulation and did not move the
+figure.
+
+Before this layout the window stream also carried 32-column margins and
+rounded each row up to whole 48-column groups, which cost ``16 x 3 x
+ceil((W + 4) / 3) / W`` writes a tile, 24 at 8 tiles. The ``offsets`` run then
+measured 48.33 cycles a tile at 8 tiles wide.
+
+At the worst offsets six lanes leave at most 0.67 cycles of margin, 0.17 at 8
+and 16 tiles and 0.05 at 13. Eight lanes would give 32 cycles, which no
+schedule reaches, because a predict tile needs at least 16 writes and 17 reads
+on one bank. Seven would give 36.6 cycles, which the three-word offsets (up to
+42) miss. This is why ``LANES`` is 6, the lowest count that the specification
+allows and the only one that meets the tile time at every offset.
 
 An update window stores 8 containers a word, so the 16 new columns of 24 rows
-are 48 words, 24 on each bank. A run of 16 samples reads two words when it
-starts on a word boundary and three otherwise, so a smooth field reads about 24
-words on the busier bank. Extra runs on divergent fields add reads, which the
+are 48 words, 24 on each bank, at every width. A run of 16 samples reads two
+words when it starts on a word boundary and three otherwise, so a smooth field
+reads about 24 words on the busier bank. Extra runs on divergent fields add reads, which the
 average of 64 cycles absorbs. The testbench's ``fields`` run measures this.
 
 The map macros see one read and one write for each row and side, about 32 of
@@ -566,10 +600,9 @@ bound of 48), that is 189 cycles, or 2.70 samples a cycle, which is 2.70
 Gsample/s at 1.0 GHz. At the update limit of 64 it is still 2.40 Gsample/s.
 4Kp120 4:2:0 needs 3840 x 2160 x 1.5 x 120 = 1.49 Gsample/s.
 
-A tile row start costs up to about 150 cycles more than a steady tile (an
-estimate), most of which the early fill of the next row hides. Spread over the
-240 tiles of a 4K luma row, even the whole 150 cycles add under one cycle a
-tile.
+The next row's first groups are loaded while the current row's last tiles run,
+so a tile row start costs at most a cycle or two. In the ``offsets`` run the
+longest interval at a row start is 45 cycles against the steady 42 and 43.
 
 Clocks, resets and modes
 ------------------------
@@ -884,22 +917,29 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
        busy, descriptor and geometry writes in mid-pass, zero geometry
      -
    * - ``offsets``
-     - every footprint row of every tile at a three-word offset
-     - ``offsets_predict_tile_cycles``
+     - every footprint row of every tile at a three-word offset, on 8 by 2
+       tiles and then on pictures 16, 64, 120, 240, 2, 4, 5, 7 and 10 tiles
+       wide (2 high) and 13 by 4
+     - ``offsets_predict_tile_cycles`` (8 wide), ``offsets_W_predict_tile_cycles``
+       for each other width ``W``
    * - ``edges``
      - 3 by 3 tiles with every edge block's vectors pointing out of the
        picture, decoy beats for blocks outside the frame, ignored bits filled,
-       and a 5/3 predict and update on a picture 1 tile wide and 18 tall
+       a 5/3 predict and update on a picture 1 tile wide and 18 tall, and 5/3
+       predicts on 4, 5 and 6 by 3 tiles whose last column is far brighter
+       than the rest, with the last two tiles' footprints reaching past it
      -
 
 The limits are ``predict_tile_cycles`` at most 42.67, ``update_tile_cycles`` at
 most 64, and ``latency_cycles`` at most 14 in every run that prints it. The
-same limits hold for ``offsets_predict_tile_cycles`` and
-``fields_update_tile_cycles``. The testbench fails ``workload``, ``haar``,
-``fields`` and ``gaps`` when one of their figures exceeds its limit. The
-``offsets`` figure is held to its limit by a goal of the sign-off
-configuration instead, so that its known miss is reported without stopping the
-mutant and coverage runs, which need every run to pass. Latency is measured
+same limits hold for ``fields_update_tile_cycles`` and for the ``offsets``
+figures at 8, 16, 64, 120 and 240 tiles wide. The narrower widths and 13 by 4
+are printed without a limit, since the bank budget shows which of them can meet
+it. The testbench fails ``workload``, ``haar``, ``fields`` and ``gaps`` when
+one of their figures exceeds its limit. The ``offsets`` figures are held to
+their limit by goals of the sign-off configuration instead, so that a miss is
+reported without stopping the mutant and coverage runs, which need every run
+to pass. Latency is measured
 only in runs that hold ``res_ready`` high.
 
 The sign-off command judges the testbench on RTL and netlists, coverage,
