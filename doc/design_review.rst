@@ -124,8 +124,8 @@ prefilter* (section Verification).
        granularity (a last group of 1, 2 or 3 beats a row). The engines clamp
        footprint columns to the picture and repeat the edge sample. A bank
        takes 16 to 16.5 writes a tile at 8 tiles and wider.
-     - ``offsets`` at 8, 16, 64, 120 and 240 tiles wide: 42.67 except 16
-       (42.74, a listed miss)
+     - ``offsets`` at 8, 16, 64, 120 and 240 tiles wide: 42.67 cycles a tile
+       (42.68 at 16, the lane bound in whole cycles) and no late cycle
    * - C1
      - The writes are ``16 + 8 / W`` or ``16 + 4 / W`` a tile when ``W mod 3``
        is 1 or 2, so with 26 reads pictures 2, 4, 5, 7 and 10 tiles wide
@@ -133,8 +133,8 @@ prefilter* (section Verification).
      - medium
      - None in the design. The interface's throughput target names the
        widths at which the banks leave room for it.
-     - ``offsets`` passes at 2, 4, 5, 7 and 10 tiles wide (43.00, 42.71,
-       42.78, 42.85 and 43.05, printed without a limit)
+     - ``offsets`` passes at 2, 4, 5, 7 and 10 tiles wide (43.33, 42.71,
+       42.67, 42.69 and 42.68, printed without a limit)
    * - C2
      - Footprint offsets become ``(16k + ix) mod 12``, so the old ``offsets``
        vectors fall on two-word offsets and the run would pass without the
@@ -151,9 +151,9 @@ prefilter* (section Verification).
      - medium
      - The pass's first tile waits for the second group, since tiles 2 to 4
        need it and the stream delivers it 72 beats after the first. Row starts
-       need no wait, because the next row's groups load early.
-     - ``offsets`` at 8 by 2 (42.67) and 13 by 4 (42.71, two cycles over the
-       lane bound)
+       need no wait, because the next row's groups load early. A write wins
+       one contested bank cycle in five in predict passes.
+     - ``offsets`` at 8 by 2 and 13 by 4 (42.67 each, no late cycle)
    * - C4
      - The window stream's column range, group count and beat count change,
        and a DMA built to the old stream is not detected. It would be read 32

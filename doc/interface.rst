@@ -432,9 +432,8 @@ every ``256 / 6 = 42.67`` cycles after its first tile, tile row starts
 included, and an update pass averages at most 64 cycles a tile over the whole
 pass on the testbench's motion fields. At the worst footprint offsets (every
 row three words) the window banks leave room for this only on pictures 1, 3,
-6, 8, 9 and 11 or more tiles wide. There the block meets it at 8, 64, 120 and
-240 tiles wide, and misses by two cycles a pass at 16 by 2 tiles
-(42.74) and 13 by 4 (42.71), a listed miss (*Specification of the temporal
+6, 8, 9 and 11 or more tiles wide. The block is measured there at 8, 16, 64,
+120 and 240 tiles wide and by 13 by 4 tiles (*Specification of the temporal
 prefilter*, section Bank budget).
 
 Back-pressure

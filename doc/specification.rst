@@ -422,9 +422,9 @@ Operand engine
 In a predict pass the engine fetches 17 footprint rows for each tile. Each
 fetch reads one to three consecutive words of one window row through per-bank
 read queues, so the banks work independently and writes fill the idle bank
-cycles. The SRAM output is registered, rotated to the 17 samples of the row,
-registered again while the edge sample is repeated where the footprint leaves
-the picture, and turned into 16 H values. The engine keeps the previous row's H values and pushes
+cycles. The SRAM output is registered, rotated to the 17 samples of the row
+with the edge sample repeated where the footprint leaves the picture, and
+turned into 16 H values. The engine keeps the previous row's H values and pushes
 each output row's pair (``H_top``, ``H_bot`` and ``fy``) into a row-pair queue.
 
 The gearbox then takes the next six sample positions from the queue's head and
@@ -560,12 +560,15 @@ needs more (44, 44, 42.8, 43.1 and 42.8), so pictures that narrow miss the tile
 time at the worst offsets. The ``offsets`` run measures every one of these
 widths.
 
-At 16 tiles the bank is busy 99.6% of the time, and contention between the
-loader's writes and the reads costs the 16-wide pass two cycles (42.74 cycles
-a tile, a listed miss). A pass of 32 tiles has 31 tile intervals, so whole
-cycles keep even a schedule at the lane bound at 1323 cycles, or 42.68. Read
-and write priority settings were tried in simulation and did not move the
-figure.
+At 8 and 16 tiles the busier bank is busy 99.6% of the time, so every read
+that waits for a write delays the lanes. When reads and writes contend, a
+write therefore wins only one cycle in five in predict passes (two in update
+passes), and the loader's lead of several groups absorbs the delay to its
+writes. With two in five, the 16 and 64-wide passes lost two cycles each and
+the 13 by 4 pass two. A pass of 32 tiles has 31 tile intervals, so whole cycles
+keep even a schedule at the lane bound at 1323 cycles, or 42.68 a tile. The
+``offsets`` run therefore also prints each pass's late cycles, its cycles past
+``ceil(256 (tiles - 1) / 6)``.
 
 Before this layout the window stream also carried 32-column margins and
 rounded each row up to whole 48-column groups, which cost ``16 x 3 x
@@ -920,8 +923,9 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
      - every footprint row of every tile at a three-word offset, on 8 by 2
        tiles and then on pictures 16, 64, 120, 240, 2, 4, 5, 7 and 10 tiles
        wide (2 high) and 13 by 4
-     - ``offsets_predict_tile_cycles`` (8 wide), ``offsets_W_predict_tile_cycles``
-       for each other width ``W``
+     - ``offsets_predict_tile_cycles`` and ``offsets_late_cycles`` (8 wide),
+       ``offsets_W_predict_tile_cycles`` and ``offsets_W_late_cycles`` for each
+       other width ``W``
    * - ``edges``
      - 3 by 3 tiles with every edge block's vectors pointing out of the
        picture, decoy beats for blocks outside the frame, ignored bits filled,
@@ -933,9 +937,9 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
 The limits are ``predict_tile_cycles`` at most 42.67, ``update_tile_cycles`` at
 most 64, and ``latency_cycles`` at most 14 in every run that prints it. The
 same limits hold for ``fields_update_tile_cycles`` and for the ``offsets``
-figures at 8, 16, 64, 120 and 240 tiles wide. The narrower widths and 13 by 4
-are printed without a limit, since the bank budget shows which of them can meet
-it. The testbench fails ``workload``, ``haar``, ``fields`` and ``gaps`` when
+tile figures at 8, 64, 120 and 240 tiles wide, and their late cycles and the
+16-wide pass's are at most 0. The narrower widths and 13 by 4 are printed
+without a limit, since the bank budget shows which of them can meet it. The testbench fails ``workload``, ``haar``, ``fields`` and ``gaps`` when
 one of their figures exceeds its limit. The ``offsets`` figures are held to
 their limit by goals of the sign-off configuration instead, so that a miss is
 reported without stopping the mutant and coverage runs, which need every run

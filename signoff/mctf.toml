@@ -126,13 +126,13 @@ reason = "read data held in the core from before the acknowledge until the reque
 [power]
 workload = "test=workload"
 
-# The review's directed runs are held to the same tile times as the workload.
+# The review's directed runs are held to the same tile times as the workload. A
+# predict pass of the offsets run is also held to finish within whole cycles of
+# six lanes' 256 / 6 cycles a tile (late cycles at most 0). That alone holds the
+# 16-wide pass, whose 31 tile intervals cannot reach 42.67 in whole cycles even
+# at the lane bound (1323 cycles, 42.68).
 [[goal]]
 figure = "bench_offsets_predict_tile_cycles"
-max = 42.67
-
-[[goal]]
-figure = "bench_offsets_16_predict_tile_cycles"
 max = 42.67
 
 [[goal]]
@@ -146,6 +146,26 @@ max = 42.67
 [[goal]]
 figure = "bench_offsets_240_predict_tile_cycles"
 max = 42.67
+
+[[goal]]
+figure = "bench_offsets_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_16_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_64_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_120_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_240_late_cycles"
+max = 0
 
 [[goal]]
 figure = "bench_fields_update_tile_cycles"
