@@ -39,34 +39,66 @@ grt: cts
 route: grt
 	$(ORFS) route DONT_USE_CELLS='$(DONT_USE)'
 
-# Hold ECO on the routed database, in ECO_ROUNDS rounds. Each round reads
-# the routed database, adds its cells and routes every signal net again; its
-# result takes the routed database's place, so that the next round and the
-# finishing stage start from it, and the database before it is kept beside
-# it (5_3_route_before_eco_ROUND.odb). A second round reads the wiring that
-# the first round's route produced. Should a round fail, the routed database
-# goes on as the rounds before left it so that the sign-off still gives its
-# verdict, 5_eco.failed says so, and `make signoff` fails at its end. A new
-# route (5_3_fillcell.odb) makes every round run again.
+# Hold ECO on the routed database, in rounds. Each round reads the routed
+# database, adds its cells and routes again; its result takes the routed
+# database's place, so that the next round and the finishing stage start
+# from it, and the database before it is kept beside it
+# (5_3_route_before_eco_ROUND.odb). A later round reads the wiring that the
+# round before routed.
+# The ECO picks its buffers on the wiring before its own route, so after
+# every round a check reads the new wiring at the slow and the fast corner
+# (flow/eco_check.tcl, one session a corner) and writes
+# 5_eco_checkROUND_CORNER.rpt. While hold, slew or load is below the ECO's
+# margins there, another round runs, up to ECO_MAX_ROUNDS in all. ECO_ROUNDS
+# rounds run in any case.
+# Should a round fail, the routed database goes on as the rounds before left
+# it so that the sign-off still gives its verdict, 5_eco.failed says so, and
+# `make signoff` fails at its end. A check that cannot run, or margins still
+# short after the last round, fail the stage in the same way. A new route
+# (5_3_fillcell.odb) makes every round run again.
 ECO_ROUNDS ?= 1
+ECO_MAX_ROUNDS ?= 3
 eco: route
 	if [ ! -f $(RESULTS)/5_eco.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_eco.done ]; then \
-	  rm -f $(RESULTS)/5_eco.failed $(RESULTS)/5_eco_round*.done; \
+	  rm -f $(RESULTS)/5_eco.failed $(RESULTS)/5_eco_round*.done $(RESULTS)/5_eco_check*.rpt; \
 	fi
 	if [ -f $(RESULTS)/5_eco.failed ]; then exit 0; fi; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  [ -f $(RESULTS)/5_eco_round$$round.done ] && continue; \
+	round=1; \
+	while :; do \
 	  stem=5_4_eco$$( [ $$round -gt 1 ] && echo $$round ); \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_setup MCTF_ECO_STEP=setup MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)' && \
-	     $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_hold MCTF_ECO_STEP=hold MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)'; then \
-	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco_$$round.odb && \
-	    cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb && \
-	    cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc || exit 1; \
-	    touch $(RESULTS)/5_eco_round$$round.done; \
-	  else \
-	    echo "eco: round $$round FAILED; the routed database goes on without it" | tee $(RESULTS)/5_eco.failed; \
+	  if [ ! -f $(RESULTS)/5_eco_round$$round.done ]; then \
+	    if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_setup MCTF_ECO_STEP=setup MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)' && \
+	       $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=$${stem}_hold MCTF_ECO_STEP=hold MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)'; then \
+	      cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco_$$round.odb && \
+	      cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb && \
+	      cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc || exit 1; \
+	      touch $(RESULTS)/5_eco_round$$round.done; \
+	    else \
+	      echo "eco: round $$round FAILED; the routed database goes on without it" | tee $(RESULTS)/5_eco.failed; \
+	      break; \
+	    fi; \
+	  fi; \
+	  reports=""; \
+	  for corner in slow fast; do \
+	    report=$(RESULTS)/5_eco_check$${round}_$$corner.rpt; \
+	    reports="$$reports $$report"; \
+	    [ $$report -nt $(RESULTS)/5_eco_round$$round.done ] && continue; \
+	    rm -f $$report; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=$${stem}_check_$$corner \
+	      MCTF_CORNER=$$corner MCTF_ECO_ROUND=$$round DONT_USE_CELLS='$(DONT_USE)' || rm -f $$report; \
+	  done; \
+	  if [ "$$(cat $$reports 2>/dev/null | grep -c '^result: ')" != 2 ]; then \
+	    echo "eco: the check of round $$round FAILED to run (logs $${stem}_check_*)" | tee $(RESULTS)/5_eco.failed; \
 	    break; \
 	  fi; \
+	  if grep -q '^result: below margin' $$reports; then short=1; else short=0; fi; \
+	  if [ $$short = 0 ] && [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  if [ $$short = 1 ] && [ $$round -ge $(ECO_MAX_ROUNDS) ]; then \
+	    echo "eco: FAILED, still below margin after round $$round of $(ECO_MAX_ROUNDS):" | tee $(RESULTS)/5_eco.failed; \
+	    grep -h 'SHORT' $$reports | tee -a $(RESULTS)/5_eco.failed; \
+	    break; \
+	  fi; \
+	  round=$$((round + 1)); \
 	done; \
 	touch $(RESULTS)/5_eco.done
 
@@ -147,7 +179,7 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	wait $$run || status=1; \
 	tail -n 80 build/signoff.log; \
-	if [ -f $(RESULTS)/5_eco.failed ]; then echo "the ECO stage failed: the final database has no ECO"; status=1; fi; \
+	if [ -f $(RESULTS)/5_eco.failed ]; then echo "the ECO stage failed:"; cat $(RESULTS)/5_eco.failed; status=1; fi; \
 	exit $$status
 
 # Clock insertion delay and skew, one corner a session

@@ -50,10 +50,10 @@ export SYNTH_ARGS             =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-export MCTF_UTILIZATION    = 48
-export MCTF_ASPECT_RATIO   = 1.4
-export MCTF_MIN_CORE_HEIGHT = 176
-export MCTF_CORE_MARGIN    = 2.16
+# The die is fixed at the specification's area limit, with the core 2.16 um
+# inside it on 1004 rows of 3561 sites (the outline run 21 sized at 48%).
+export DIE_AREA            = 0 0 196.614 275.400
+export CORE_AREA           = 2.160 2.160 194.454 273.240
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 
@@ -106,8 +106,14 @@ export MCTF_BALANCE_STEP      = 18
 # misses at the slow corner are sized up to the setup margin first: with 5 ps
 # a trial on run 12's routed database reached +5.5 ps by 50 cells, with 15 ps
 # +15.9 ps by 91 cells, against -48.4 ps before.
-export MCTF_ECO_HOLD_MARGIN = 3
+export MCTF_ECO_HOLD_MARGIN = 6
 export MCTF_ECO_SETUP_MARGIN = 15
+# The check after each round's route (eco_check.tcl) holds hold slack to 3 ps
+# and slew and load to 1% below their limits. The ECO aims 3 ps higher for
+# hold because its own route moved run 21's fast-corner hold from 3 ps down to
+# 0.4 ps, and a further round costs a whole detailed route.
+export MCTF_ECO_CHECK_HOLD_MARGIN  = 3
+export MCTF_ECO_CHECK_LIMIT_MARGIN = 0.01
 export MCTF_ECO_BUFFER      = BUFx2_ASAP7_75t_L
 export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20

@@ -517,7 +517,14 @@ global_route -end_incremental
 # stopped with DRT-1231 in each of three attempts, two passes in, every time
 # on a new SI or SE pin of a scan flop that the ECO had not touched, in three
 # places of the die. Destroying the wires of the named pins' nets before the
-# next attempt did not help. Not yet run.
+# next attempt did not help.
+# Keeping the other wires does not make the route incremental in this
+# router either. We repeated run 21's ECO on its routed database with only
+# the 790 touched nets unrouted: the router computed pin access for every
+# cell again (13 min at 4 threads), assigned tracks to exactly as many wires
+# as the full route, and its first pass went through the whole die with the
+# full route's memory (12 GB within a minute at 4 threads), so it was
+# stopped there.
 if {$::env(MCTF_ECO_FULL_REROUTE)} {
   set destroyed 0
   foreach net [$block getNets] {

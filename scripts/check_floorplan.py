@@ -1,8 +1,10 @@
 """Floorplan and scan checks on the flow's databases.
 
 Run with openroad -python. Prints one line for each failure and exits 1 if
-there is any. Utilization is measured on the floorplan database as the area of
-standard cells (taps and end caps left out) plus macros over the core area.
+there is any. The die must be exactly the fixed outline, in the settings and in
+both databases. The starting utilization is measured on the floorplan database,
+whose flops are already scan flops, as the area of standard cells (taps and end
+caps left out) plus macros over the core area.
 """
 
 import argparse
@@ -13,6 +15,8 @@ import odb
 
 # Limits from the specification's floorplan, ports and scan sections
 UTILIZATION_RANGE = (0.46, 0.52)
+DIE_BOX = (0.0, 0.0, 196.614, 275.400)
+CORE_MARGIN = 2.16
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 MIN_CORE_HEIGHT = 176.0
@@ -30,9 +34,13 @@ EDGES = [
 ]
 
 SETTINGS = {
-    "MCTF_UTILIZATION": "48",
-    "MCTF_ASPECT_RATIO": "1.4",
     "MAX_ROUTING_LAYER": MAX_LAYER,
+}
+
+BOXES = {
+    "DIE_AREA": DIE_BOX,
+    "CORE_AREA": (DIE_BOX[0] + CORE_MARGIN, DIE_BOX[1] + CORE_MARGIN,
+                  DIE_BOX[2] - CORE_MARGIN, DIE_BOX[3] - CORE_MARGIN),
 }
 
 failures = []
@@ -83,6 +91,15 @@ def check_settings(settings):
             fail(f"settings: {name} is not set")
         elif value != expected:
             fail(f"settings: {name} is {value}, the specification asks for {expected}")
+    for name, expected in BOXES.items():
+        value = settings.get(name)
+        try:
+            box = tuple(float(field) for field in value.split())
+        except (AttributeError, ValueError):
+            fail(f"settings: {name} is {value!r}, not four numbers")
+            continue
+        if len(box) != 4 or any(abs(a - b) > 5e-4 for a, b in zip(box, expected)):
+            fail(f"settings: {name} is {value}, not {' '.join(f'{v:.3f}' for v in expected)}")
     if settings.get("MIN_ROUTING_LAYER") not in MIN_LAYERS:
         fail(f"settings: MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, not M1 or M2")
     channel = settings.get("MCTF_WINDOW_CHANNEL")
@@ -93,15 +110,27 @@ def check_settings(settings):
         fail(f"settings: MCTF_WINDOW_CHANNEL is {channel!r}, not a number")
 
 
-def check_outline(block):
+def check_outline(block, stage):
     die = block.getDieArea()
     core = block.getCoreArea()
+    dbu = block.getDefUnits()
+    expected = tuple(round(v * dbu) for v in DIE_BOX)
+    margin = round(CORE_MARGIN * dbu)
+    expected_core = (expected[0] + margin, expected[1] + margin, expected[2] - margin, expected[3] - margin)
+    print(f"{stage} die (um): {' '.join(f'{um(block, v):.3f}' for v in rect(die))}, "
+          f"core (um): {' '.join(f'{um(block, v):.3f}' for v in rect(core))}")
+    if rect(die) != expected:
+        fail(f"outline: {stage} die is {' '.join(f'{um(block, v):.3f}' for v in rect(die))} um, "
+             f"not the fixed {' '.join(f'{v:.3f}' for v in DIE_BOX)}")
+    if rect(core) != expected_core:
+        fail(f"outline: {stage} core is {' '.join(f'{um(block, v):.3f}' for v in rect(core))} um, "
+             f"not {CORE_MARGIN:g} um inside the die")
     ratio = die.dy() / die.dx()
     if abs(ratio / ASPECT_RATIO - 1) > ASPECT_TOLERANCE:
-        fail(f"outline: height over width is {ratio:.4f}, not {ASPECT_RATIO} within 1%")
+        fail(f"outline: {stage} height over width is {ratio:.4f}, not {ASPECT_RATIO} within 1%")
     height = um(block, core.dy())
     if height < MIN_CORE_HEIGHT:
-        fail(f"outline: core is {height:.2f} um tall, under {MIN_CORE_HEIGHT:g} um")
+        fail(f"outline: {stage} core is {height:.2f} um tall, under {MIN_CORE_HEIGHT:g} um")
 
 
 def check_utilization(block):
@@ -113,7 +142,7 @@ def check_utilization(block):
             continue
         area += master.getWidth() * master.getHeight()
     utilization = area / (core.dx() * core.dy())
-    print(f"floorplan utilization (cells without taps, plus macros, over core): {utilization:.4f}")
+    print(f"floorplan utilization (cells without taps, plus macros, over the fixed core): {utilization:.4f}")
     if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
         fail(f"utilization: {100 * utilization:.1f}% at floorplan, outside {100 * UTILIZATION_RANGE[0]:g} to {100 * UTILIZATION_RANGE[1]:g}%")
 
@@ -437,10 +466,11 @@ def main():
     check_settings(read_settings(args.settings))
 
     _, floorplan = load(args.floorplan)
+    check_outline(floorplan, "floorplan")
     check_utilization(floorplan)
 
     _, placed = load(args.placed)
-    check_outline(placed)
+    check_outline(placed, "placed")
     check_macros(placed)
     check_pins(placed)
     check_m7(placed)
