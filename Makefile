@@ -129,6 +129,7 @@ views: final
 	RESULTS_DIR=$(RESULTS) MCTF_VIEWS_DIR=$(WORK_HOME)/views openroad -no_init -exit flow/abstract_lef.tcl
 	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_views.sdc \
 		constraints/func.sdc constraints/shift.sdc $(WORK_HOME)/views/
+	$(MAKE) --no-print-directory power-views
 
 signoff-early: place
 	signoff run signoff/mctf.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
@@ -172,8 +173,10 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	mkdir -p build; status=0; \
 	signoff run signoff/mctf.toml --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory power-ratios || { echo "own check power-ratios failed"; status=1; }; \
 	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
-	for check in check-floorplan check-cells scan-flush four-state power-ratios; do \
+	$(MAKE) --no-print-directory unit-sizes > build/unit_sizes.rst || { echo "unit sizes failed"; status=1; }; \
+	for check in check-floorplan check-cells scan-flush four-state; do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(FINAL_ODB) || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
@@ -222,4 +225,6 @@ layout-picture:
 
 clean:
 	rm -rf $(WORK_HOME) build/signoff-early build/signoff-bench build/signoff-verify build/signoff \
-		build/power build/four_state
+		build/power build/four_state build/unit_sizes.rst
+
+include scripts/handoff.mk

@@ -3,19 +3,28 @@ Integration notes
 
 The temporal prefilter is delivered as one hard macro, ``mctf``, and the SoC
 places one instance for each encode pipe. It has one supply (``VDD`` and
-``VSS``), two clocks and two resets. Its function, ports and registers are
-given in *Interface of the temporal prefilter*, and its design in
-*Specification of the temporal prefilter*. These notes cover what the top
-level must provide and what it receives.
+``VSS``), two clocks and two resets, and it takes its windows, targets and
+vectors from the frame-store DMA and gives its results to the coding pipe. Its
+function, ports and registers are given in *Interface of the temporal
+prefilter*, and its design in *Specification of the temporal prefilter*.
 
-The outline is 196.6 by 275.4 um (width by height, run 21), sized by the
-floorplan script at 48% utilization from the synthesized netlist with scan
-flops. The LEF gives the final outline.
+Every figure below names the run that measured it. A figure written as
+``|run-figure: name|`` has not been measured on the current design yet and
+will be filled in from the next run.
 
-Ports by edge
--------------
+Outline and pins
+----------------
+
+The outline is 196.6 by 275.4 um (width by height, 196.614 um exactly in the
+LEF, 54,147 um2, run 21). It was sized by the floorplan script at 48%
+utilization of the synthesized netlist with scan flops, and the abstract LEF
+gives the final outline, pins and obstructions. The block is drawn for placement without rotation (R0), and every
+position below is in the block's own coordinates with its origin at the lower
+left corner.
 
 Data flows from west to east, from the frame-store DMA to the coding pipe.
+Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
+(every second track), as the LEF of run 21 places them.
 
 .. list-table::
    :header-rows: 1
@@ -23,65 +32,200 @@ Data flows from west to east, from the frame-store DMA to the coding pipe.
    * - edge
      - ports
      - pins
+     - layer
+     - span along the edge (run 21)
    * - west
      - window stream (``win_valid``, ``win_data[511:0]``, ``win_ready``) and
        target stream (``tgt_valid``, ``tgt_data[127:0]``, ``tgt_ready``)
      - 644
+     - M4
+     - y = 92.5 to 274.6 um
    * - east
      - result stream (``res_valid``, ``res_data[127:0]``, ``res_ready``)
      - 130
+     - M4
+     - y = 164.0 to 213.0 um
    * - north
      - vector stream (``vec_valid``, ``vec_data[63:0]``, ``vec_ready``) and
        register port (``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
        ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
        ``reg_rdata[31:0]``)
      - 143
+     - M5
+     - x = 97.7 to 195.8 um
    * - south
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[63:0]``,
        ``scan_out[63:0]``
      - 132
+     - M5
+     - x = 0.8 to 194.4 um
 
-In the planned pin order, window A's half of the window stream lies beside the
-northern window macros and window B's half beside the southern ones, with the
-target stream between them. Pin layers and positions are those of the LEF.
+Signals inside the block use M1 to M7. The block has no shapes on M8 or M9,
+so the top can route over it on those layers, apart from the supply straps
+below.
+
+Supply
+------
+
+Straps and supply pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's grid has M1 and M2 rails along the cell rows, M5 straps and
+horizontal M6 straps. The M6 straps are laid directly under the places where
+the top's M8 straps must run, and short minimum-width M7 stubs join each M6
+strap to the M8 strap above. The stubs are the block's ``VDD`` and ``VSS``
+pins, 2,450 for each net in run 21 (98 stub columns on 25 straps).
+
+The top must run horizontal M8 straps of both nets over the whole width of the
+block at the positions below, and connect them to every stub with a V7 via.
+Each strap must cover the stub's length (0.288 um, the M6 strap width),
+centred on it. The pitch is the flow parameter ``TOP_M8_STRAP_PITCH``, and
+``VDD`` and ``VSS`` alternate at half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - M8 strap pitch, each net
+     - 10.8 um
+   * - ``VSS`` strap centres
+     - y = 4.86 + 10.8 n um, n = 0 to 24 (4.86 to 264.06 um)
+   * - ``VDD`` strap centres
+     - y = 10.26 + 10.8 n um, n = 0 to 24 (10.26 to 269.46 um)
+   * - stub columns
+     - x = 3.92 + 1.92 k um, k = 0 to 97 (3.92 to 190.16 um), on free M7
+       tracks
+   * - M9
+     - not used by the block; the top's M9 straps can run at any pitch that
+       feeds its M8 straps
+
+A strap anywhere else has no stub under it, and the block's IR figure no longer
+holds. For example, a strap 2.7 um away from the nearest M6 strap would need a
+link of minimum-width M7, which drops about 5 mV (0.7%) on its own (the
+specification's estimate).
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+Every third M7 track over the whole outline belongs to the top's pipe-to-pipe
+buses. The block puts no wire, via or stub on those tracks, and the LEF leaves
+them open while it blocks the rest of M7. M7 tracks lie on a 0.064 um pitch
+from x = 0.016 um, so the reserved tracks are at x = 0.016 + 0.192 n um,
+n = 0 to 1023 (1,024 tracks, all open in the LEF of run 21). The top must place
+the block so that its bus tracks fall on those positions, which puts the
+block's x position on a 0.192 um grid. Only a minimum-width (0.032 um) wire fits
+on the two free tracks between reserved ones, which is why the block has no M7
+straps.
+
+IR drop
+~~~~~~~
+
+The specification limits static IR drop to 3% of the supply on each rail
+(21 mV at 0.7 V). The drop inside the block, from the stubs to the cells, and
+the top's drop from its supply to the stubs add, so the top has the 3% less the
+block's own drop. The block's drop is analysed at TT with the stubs as ideal
+feed points, the ``workload`` run's standard-cell activity and the SRAMs at
+their stated power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop (run 21)
+     - left for the top (run 21)
+     - worst point in the block (run 21)
+   * - ``VDD``
+     - 1.21% (8.44 mV)
+     - 1.79% (12.56 mV)
+     - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.6)
+   * - ``VSS``
+     - 1.32% (9.21 mV)
+     - 1.68% (11.79 mV)
+     - a clock buffer at (62.9, 196.0)
+
+The grid is designed for 2%. The top's allowance follows the block's own
+drop, so it must be taken from the run that is handed off.
 
 Clocks
 ------
 
 ``clk`` is the core clock at 1.0 GHz and carries the four streams.
 ``cfg_clk`` is the register port's clock at 250 MHz. The two are asynchronous,
-so the top needs no phase or frequency relationship between them. Every
-crossing inside the block goes through two-flop synchronizers, with address and
-data held by the four-phase handshake. In scan shift both clocks run at
-100 MHz. Clock insertion delay to the port registers is in the Liberty views.
-After the tree (run 08, placement parasitics), ``clk`` reaches its registers
-at 456 to 584 ps at the slow corner (mean 529 ps) and 287 to 367 ps at the
-fast corner (mean 327 ps), and ``cfg_clk`` at 73 to 75 ps and 43 to 45 ps.
+so the top needs no phase or frequency relationship between them. In scan
+shift both run at 100 MHz.
+
+Each clock has one tree from its port. The insertion delay below runs from the
+port to the clock pins of the registers, with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - all registers, min to max (mean)
+     - skew
+     - port registers, mean
+     - port-register skew
+   * - ``clk``, SS
+     - 452.8 to 544.7 ps (501.7 ps, run 21)
+     - 91.8 ps (run 21)
+     - 466.1 ps (run 21)
+     - 38.5 ps (run 21, limit 50 ps)
+   * - ``clk``, FF
+     - 284.0 to 329.2 ps (310.9 ps, run 21)
+     - 45.2 ps (run 21)
+     - 289.8 ps (run 21)
+     - 21.0 ps (run 21)
+   * - ``cfg_clk``, SS
+     - 71.4 to 74.6 ps (72.8 ps, run 21)
+     - 3.2 ps (run 21)
+     - 67.4 ps (run 21)
+     - 1.5 ps (run 21)
+   * - ``cfg_clk``, FF
+     - 42.4 to 46.2 ps (44.3 ps, run 21)
+     - 3.8 ps (run 21)
+     - 41.1 ps (run 21)
+     - 1.7 ps (run 21)
+
+The Liberty views carry the clock port's load and its insertion delay to the
+port registers as clock-tree-path arcs. At SS, ``clk`` presents 14.09 fF and
+its arcs run from 393.9 ps (minimum, rising) to 524.5 ps (maximum, falling),
+and at FF 14.34 fF and 253.9 to 317.7 ps (run 21). The views were written from
+the final constraints with propagated clocks and without
+``set_driving_cell``, so they take the clock at the port as an ideal edge, and
+their setup and hold values at the data ports are single numbers that do not
+vary with the clock's transition. The block's own sign-off drives every input,
+the clock ports included, from ``BUFx4_ASAP7_75t_R``, so the top's clock
+driver at the port should be at least that strong.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Each is asserted
 asynchronously and released through a two-flop synchronizer inside the block,
-so the top may assert and release either at any time, in any order, without
+so the top can assert and release either at any time, in any order, without
 timing it to a clock. The block's ready, valid and acknowledge outputs fall
 with the reset itself, so no transfer completes on the edge at which a reset
 is asserted. The core is idle three ``clk`` edges after ``rst_n`` rises, and a
 register request raised during the core reset waits and is served then. A
 reset of the register port alone leaves a running pass untouched. The outcome
 of each case is given in *Interface of the temporal prefilter* (section
-Resets). During scan shift both resets must be held high, because the
-synchronizers' first stages reset asynchronously.
+Resets).
 
-Timing budgets
---------------
+The constraints bound each reset from its port to 1 ns without clock latency
+and check no hold or removal on it, which the synchronizers make safe. During
+scan shift both resets must be held high.
+
+Port budgets
+------------
 
 The block's constraints assume that the top uses at most the delay below
 outside the block on each port, from its launching flop to the pin for an
 input and from the pin to its capturing flop for an output, and at least 0 ns
-for hold. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every
-output as loaded with 5 fF. Setup uncertainty is 30 ps and hold uncertainty
-10 ps.
+for hold. The delays count from the mean clock arrival at the block's
+registers, so the block's insertion delay is already inside them. Every input
+is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
+5 fF. Setup uncertainty is 30 ps and hold uncertainty 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +254,8 @@ output as loaded with 5 fF. Setup uncertainty is 30 ps and hold uncertainty
      - ``cfg_clk``
      - 1.6 ns
      - 1.6 ns
-   * - other ports in ``func`` (resets, ``test_mode``, ``scan_en``, scan)
-     - ``clk``
+   * - scan ports in ``func`` (chain 63 on ``cfg_clk``, the others on ``clk``)
+     - ``clk`` or ``cfg_clk``
      - 0.50 ns
      - 0.50 ns
    * - every port in ``shift``
@@ -120,47 +264,183 @@ output as loaded with 5 fF. Setup uncertainty is 30 ps and hold uncertainty
      - 3.0 ns
 
 The top's own paths to and from these ports must close in the rest of the
-cycle at SS (0.63 V, 100 C), with hold checked at FF as well.
+cycle at SS (0.63 V, 100 C), with hold checked at FF as well. ``test_mode``
+and ``scan_en`` are constants in each mode's constraints and have no budget,
+so the block's timing does not cover a change of either while the clocks
+run.
 
-Supply pins
------------
+Register port crossings
+-----------------------
 
-The block's supply pins are short M7 stubs. The grid has M1 and M2 rails and M5
-and M6 straps, and the M6 straps are laid directly under the positions of the
-top's M8 straps. Each stub joins an M6 strap to the M8 strap above it. The
-strap pitch is set by the flow parameter ``TOP_M8_STRAP_PITCH`` in
-``flow/config.mk``, and the stubs in the LEF show where the first strap of each
-net lies. The top must run its M8 ``VDD`` and ``VSS`` straps over the whole
-block at that pitch and at those positions, relative to the block's origin, and
-connect them down to the stubs. A strap
-elsewhere has no stub under it, and the block's IR figure no longer holds.
+A register access is a four-phase handshake on ``cfg_clk``. Inside the block
+the request crosses into ``clk`` and the acknowledge back into ``cfg_clk``,
+each through a two-flop synchronizer. Write enable, address and data are not
+synchronized. They are held by the requester from the rise of ``reg_req`` until
+``reg_ack`` rises, and the core's read data is loaded before the acknowledge
+rises and stays still until the request falls. The constraints bound every path
+between the two clocks to 1 ns without clock latency and check no hold on
+them, which the handshake makes safe. The top must hold ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable for the whole request, as *Interface of
+the temporal prefilter* (section Registers) requires.
 
-M7 reservation
---------------
+Scan
+----
 
-Every third M7 track over the whole outline is left to the top's pipe-to-pipe
-buses. The block puts no wire, via or supply stub on those tracks, and the LEF
-leaves them open while it blocks the rest of M7. M7 tracks lie on a 0.064 um
-pitch, so the reserved tracks repeat every 0.192 um. The top must place the
-block at an x position on that 0.192 um grid, so that the block's open tracks
-line up with the bus tracks. Signals inside the block use M1 to M7.
+The block has 64 scan chains, each within one clock domain. Chains 0 to 62
+shift on ``clk`` and chain 63, the register port's flops, on ``cfg_clk``. In
+run 21, 62 chains hold 327 flops, one holds 328 and chain 63 holds 54. The four
+reset synchronizer flops are not on a chain.
 
-IR drop
--------
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
+at 1, and runs both clocks at 100 MHz. ``test_mode`` opens every clock gate.
+Chain ``n`` goes from ``scan_in[n]`` to ``scan_out[n]``, and a full load takes
+328 shifts (run 21). The chains are in the netlist, and no ATPG patterns or test
+protocol file are delivered. A shift simulation through every chain of the
+final netlist passed on 64 of 64 chains (run 21).
 
-Static IR drop is limited to 3% of the supply on each rail, judged with the M7
-stubs as the feed points, at TT with the power of the ``workload`` run. The
-block aims at 2%. The top's drop from its own supply to the stubs adds to the
-block's, so the top must budget its own drop as the chip's total allowance less
-the block's 3%. The block's own drop is 1.21% on VDD and 1.32% on VSS
-(run 21).
+Frame-store DMA
+---------------
+
+Window stream
+~~~~~~~~~~~~~
+
+A window beat carries 16 consecutive columns of one window row for both
+operands. ``win_data[16m+15:16m]`` is window A's column ``c0 + m`` and
+``win_data[256+16m+15:256+16m]`` is window B's. Which frames go in window A and
+window B for each pass is given in *Interface of the temporal prefilter*
+(section Passes).
+
+For tile row ``j`` the DMA sends window rows ``16j - 4`` to ``16j + 19``
+(24 rows) and picture columns 0 to ``16 width - 1``, in column groups. Group
+``n`` starts at column ``G n``. Within a group the rows go from top to bottom,
+and within a row the beats go from left to right. Tile row ``j + 1`` follows
+tile row ``j`` without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - G
+     - groups a tile row
+     - last group
+     - beats a group
+   * - predict
+     - 48
+     - ceil(width / 3)
+     - 16, 32 or 48 columns
+     - 72 (the last group 24, 48 or 72)
+   * - update
+     - 16
+     - width
+     - 16 columns
+     - 24
+
+Either way a tile row takes ``24 width`` beats and a pass ``24 width height``.
+For ``width = 64`` a predict tile row has 22 groups, 21 of 48 columns and one
+of 16, and an update tile row has 64 groups, both 1,536 beats. For
+``width = 8`` the predict groups are 48, 48 and 32 columns wide.
+
+Rows outside the picture (above row 0 in the first tile row and below row
+``16 height - 1`` in the last) are padded by the DMA, and the block uses them
+as sent. Columns outside the picture are not sent. The block replicates
+column 0 to the left of the picture and column ``16 width - 1`` to the right,
+as far as the windows reach, so a vector that points past a side edge reads
+the edge column.
+
+``busy`` falls only once the pass's last window beat has been accepted, so the
+DMA must send every beat of the pass. Window beats can run ahead of the targets
+as far as the block's buffers allow, and ``win_ready`` holds the DMA back when
+they are full.
+
+Latency and tile times
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted as in *Interface of the temporal prefilter* (section
+Operation), from the transfer of a target beat to the result beat that holds
+its last sample, with ``res_ready`` high. The guaranteed latency is 14 cycles,
+the specification's limit, whatever the gaps in the target, window and vector
+streams. The measured latency is ``|run-figure: latency_cycles|`` cycles.
+
+With every stream valid and ``res_ready`` high, the block's tile times are
+held to the limits below. At 24 window beats a tile, a predict pass at
+42.67 cycles a tile takes a window beat every 1.78 cycles on average, which is
+the rate that the DMA must sustain to keep the block busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - predict tile time, after the first tile
+     - 42.67 cycles
+     - ``|run-figure: predict_tile_cycles|``
+   * - predict tile time at three-word window offsets (``offsets`` run)
+     - 42.67 cycles
+     - ``|run-figure: offsets_predict_tile_cycles|``
+   * - update tile time, averaged over the pass
+     - 64 cycles
+     - ``|run-figure: update_tile_cycles|``
+   * - update tile time on the testbench's motion fields
+     - 64 cycles
+     - ``|run-figure: fields_update_tile_cycles|``
+   * - longest single tile, tile row starts included
+     - none
+     - ``|run-figure: fields_longest_tile_cycles|``
+
+Run 21 measured these with the earlier window stream, which also carried
+32 margin columns on each side, and its figures do not carry over.
+
+Power
+-----
+
+Power is taken at TT on the routed design with extracted parasitics and
+propagated clocks, from a gate-level run of each bench run. Standard-cell
+power is OpenSTA's, split into its sequential, combinational and clock groups.
+The SRAMs are counted at the specification's stated power (6 mW for each
+256x128, 2 mW for each 256x32 and 1 mW for the 64x28, 29 mW in all), the same
+in every run, and these are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - total
+     - sequential
+     - combinational
+     - clock
+     - SRAMs (estimate)
+   * - ``workload`` (full load)
+     - 107.82 mW (run 21)
+     - 25.07 mW (run 21)
+     - 19.61 mW (run 21)
+     - 34.13 mW (run 21)
+     - 29.0 mW
+   * - ``idle``
+     - 32.85 mW (run 21)
+     - 0.39 mW (run 21)
+     - 0.20 mW (run 21)
+     - 3.26 mW (run 21)
+     - 29.0 mW
+   * - ``haar``
+     - 77.72 mW (run 21)
+     - 15.83 mW (run 21)
+     - 9.75 mW (run 21)
+     - 23.14 mW (run 21)
+     - 29.0 mW
+
+The standard-cell totals are 78.82, 3.85 and 48.72 mW (run 21), so idle and
+Haar take 4.88% and 61.81% of full load, within the specification's 15% and
+75%. Each run is taken whole, reset included, and the activity is that of a
+zero-delay simulation, so glitches are not counted. The hand-off views hold
+each run's report and the SAIF file that it came from.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final routed database and writes
-them under ``build/flow/views/``; ``make signoff`` builds them beside the
-sign-off run.
+them to the views folder of the build, and ``make signoff`` builds them beside
+the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -185,41 +465,55 @@ sign-off run.
    * - SDC
      - one file for each mode (``func`` and ``shift``), and the final
        constraints that the Liberty views were written from
+   * - power
+     - ``power/power.rpt`` with the three bench runs side by side, one report
+       for each run (``workload.power.rpt``, ``idle.power.rpt``,
+       ``haar.power.rpt``) with OpenSTA's table and the SRAMs' stated power,
+       the SAIF files in ``power/activity``, and ``power/manifest.json``,
+       which gives each file's bench run, cycle count and SHA-256 checksum
+       with those of the netlist and parasitics
 
 The Liberty views time the paths at the ports only. Paths inside the block are
 judged by the block's own sign-off, so timing at the top through these views
 leaves them out.
 
-Figures for the top
--------------------
+SRAM models behind the figures
+------------------------------
+
+The seven SRAMs (four ``fakeram_256x128`` window banks, two
+``fakeram7_256x32`` map macros and one ``fakeram7_64x28`` vector store) are
+the ASAP7 platform's example memories. They come as a LEF abstract, one
+typical Liberty view and a behavioural model, with no layout and no transistor
+netlist, and their cells in the GDS of run 21 are empty. Several figures rest
+on those views.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - outline
-     - 196.6 x 275.4 um, 54,147 um2 (run 21)
-   * - standard-cell power, full load, TT
-     - 78.82 mW (``workload``, extracted, run 21); 123.3 mW with the SRAMs
-       at their stated power
-   * - SRAM power used for IR analysis
-     - 29 mW (6 mW for each 256x128, 2 mW for each 256x32, 1 mW for the
-       64x28, estimates)
-   * - static IR drop at the stubs
-     - 1.21% VDD, 1.32% VSS (limit 3%, run 21)
-   * - clock insertion delay, ``clk`` and ``cfg_clk``
-     - mean 501.7 ps and 72.8 ps slow, 310.9 ps and 44.3 ps fast (run 21,
-       routed, extracted)
+     - what it rests on
+   * - setup and hold slack at every corner, and the Liberty views
+     - the SRAMs' typical timing views, used at SS and FF alike with a 10%
+       derate each way
+   * - SRAM power, and the totals that include it
+     - the specification's stated power for each macro, not a model
+   * - static IR drop
+     - the stated SRAM power, drawn at the SRAMs' M4 supply bars
+   * - standard-cell power
+     - TT only, with behavioural SRAM models in the gate-level runs, whose
+       read data is 0 instead of unknown on write and idle cycles, and no
+       activity on the SRAM read-data pins and their loads
+   * - DRC and LVS
+     - the abstracts' pin and blockage shapes, so nothing inside an SRAM
+       outline is checked
+   * - macro area (6,407.9 um2, run 21)
+     - the abstracts' outlines
 
 Not provided
 ------------
 
 * No UPF or power switching. The block has one always-on supply.
-* No ATPG patterns or test protocol file. The chains (64, at most 400 flops
-  each, each within one clock domain) are in the netlist.
-* No CCS or noise models. The Liberty views are NLDM, and the SRAM macros
-  inside have typical timing views only, which the block's timing covers with a
-  10% derate.
+* No ATPG patterns or test protocol file. The chains are in the netlist.
+* No CCS or noise models. The Liberty views are NLDM.
 * No LVS report from the flow itself, whose LVS target does not run as
   installed. LVS is checked by the sign-off command.
