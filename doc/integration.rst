@@ -341,7 +341,8 @@ of 16, and an update tile row has 64 groups, both 1,536 beats. For
 ``width = 8`` the predict groups are 48, 48 and 32 columns wide.
 
 Rows outside the picture (above row 0 in the first tile row and below row
-``16 height - 1`` in the last) are padded by the DMA, and the block uses them
+``16 height - 1`` in the last) must be padded by the DMA by repeating the
+nearest picture row, for frames and high bands alike, and the block uses them
 as sent. Columns outside the picture are not sent. The block replicates
 column 0 to the left of the picture and column ``16 width - 1`` to the right,
 as far as the windows reach, so a vector that points past a side edge reads
@@ -388,8 +389,12 @@ the rate that the DMA must sustain to keep the block busy.
      - none
      - ``|run-figure: fields_longest_tile_cycles|``
 
-Run 21 measured these with the earlier window stream, which also carried
-32 margin columns on each side, and its figures do not carry over.
+At the worst footprint offsets, every row three words, the window banks leave
+room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
+tiles wide (*Specification of the temporal prefilter*, section Bank budget).
+The block has no format bit for the window stream, so a DMA built for the
+earlier stream, which also carried 32 margin columns on each side, is not
+detected and its results are wrong.
 
 Power
 -----

@@ -377,7 +377,11 @@ set group_span [expr {$::env(MCTF_ECO_SLEW_SPAN_UM) * [$block getDbUnitsPerMicro
 set slew_buffers 0
 foreach name $slew_nets {
   if {$name eq ""} continue
+  # STA names a bus bit pass_width[6]; the database keeps its brackets escaped
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
     error "eco: net $name over its limit has no driver in the database"
   }

@@ -33,7 +33,7 @@ FLOW = (
      "clock tree, balance and SRAM clock buffers"),
     (re.compile(r"(input\d+|output\d+|eco_port_\d+)$"), "port buffers"),
     (re.compile(r"(hold\d+|eco_hold_\d+)$"), "hold buffers"),
-    (re.compile(r"(place\d+|rebuffer\d+|wire\d+|load_slew\d+|eco_slew_\d+)$"), "timing and slew repair buffers"),
+    (re.compile(r"(place\d+|rebuffer\d+|wire\d+|load_slew\d+|eco_slew_\d+|clone\d+|max_cap\d+|max_length\d+)$"), "timing and slew repair cells"),
     (re.compile(r"_\d+__\d+$"), "tie-cell copies"),
 )
 SYNTHESIS = re.compile(r"_\d+_$")
@@ -191,7 +191,7 @@ def attribute(instances, cells):
     # that the flow put in data paths pass their input's unit on, and the
     # clock tree passes none.
     transparent = {name for name, group in groups.items() if group in
-                   ("port buffers", "hold buffers", "timing and slew repair buffers")}
+                   ("port buffers", "hold buffers", "timing and slew repair cells")}
     unit_of = {name: group for name, group in groups.items()
                if name not in transparent and not group.startswith("clock") and group != "tie-cell copies"}
     pending = set(anonymous) | transparent
