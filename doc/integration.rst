@@ -8,17 +8,18 @@ vectors from the frame-store DMA and gives its results to the coding pipe. Its
 function, ports and registers are given in *Interface of the temporal
 prefilter*, and its design in *Specification of the temporal prefilter*.
 
-Every figure below names the run that measured it. A figure written as
-``|run-figure: name|`` has not been measured on the current design yet and
-will be filled in from the next run.
+Every figure below names the run that measured it. Run 22 is the clean run of
+the current RTL. Its ECO stopped on a script fault, so it is not signed off
+(see the README), and figures that the ECO would change are marked as without
+it. Figures of run 21, the run before the window stream change, are named as
+such where run 22 has none of its own.
 
 Outline and pins
 ----------------
 
-The outline is 196.6 by 275.4 um (width by height, 196.614 um exactly in the
-LEF, 54,147 um2, run 21). It was sized by the floorplan script at 48%
-utilization of the synthesized netlist with scan flops, and the abstract LEF
-gives the final outline, pins and obstructions. The block is drawn for placement without rotation (R0), and every
+The outline is 196.614 by 275.4 um (width by height, 54,147.5 um2), fixed at
+the specification's area limit of 54,150 um2, and the abstract LEF gives the
+final outline, pins and obstructions. The block is drawn for placement without rotation (R0), and every
 position below is in the block's own coordinates with its origin at the lower
 left corner.
 
@@ -132,17 +133,17 @@ their stated power.
    :header-rows: 1
 
    * - rail
-     - block's drop (run 21)
-     - left for the top (run 21)
-     - worst point in the block (run 21)
+     - block's drop (run 22)
+     - left for the top (run 22)
+     - worst point in the block (run 22)
    * - ``VDD``
-     - 1.21% (8.44 mV)
-     - 1.79% (12.56 mV)
+     - 1.19% (8.36 mV)
+     - 1.81% (12.64 mV)
      - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.6)
    * - ``VSS``
-     - 1.32% (9.21 mV)
-     - 1.68% (11.79 mV)
-     - a clock buffer at (62.9, 196.0)
+     - 1.55% (10.82 mV)
+     - 1.45% (10.18 mV)
+     - a clock buffer at (62.9, 205.2)
 
 The grid is designed for 2%. The top's allowance follows the block's own
 drop, so it must be taken from the run that is handed off.
@@ -167,25 +168,25 @@ port to the clock pins of the registers, with extracted parasitics.
      - port registers, mean
      - port-register skew
    * - ``clk``, SS
-     - 452.8 to 544.7 ps (501.7 ps, run 21)
-     - 91.8 ps (run 21)
-     - 466.1 ps (run 21)
-     - 38.5 ps (run 21, limit 50 ps)
+     - 380.5 to 473.1 ps (438.7 ps, run 22)
+     - 92.6 ps (run 22)
+     - 406.3 ps (run 22)
+     - 52.3 ps (run 22, against the limit of 50 ps, a miss)
    * - ``clk``, FF
-     - 284.0 to 329.2 ps (310.9 ps, run 21)
-     - 45.2 ps (run 21)
-     - 289.8 ps (run 21)
-     - 21.0 ps (run 21)
+     - 238.7 to 303.7 ps (275.1 ps, run 22)
+     - 65.0 ps (run 22)
+     - 255.8 ps (run 22)
+     - not reported
    * - ``cfg_clk``, SS
-     - 71.4 to 74.6 ps (72.8 ps, run 21)
-     - 3.2 ps (run 21)
-     - 67.4 ps (run 21)
-     - 1.5 ps (run 21)
+     - 66.8 to 69.8 ps (68.0 ps, run 22)
+     - 3.0 ps (run 22)
+     - 62.9 ps (run 22)
+     - not reported
    * - ``cfg_clk``, FF
-     - 42.4 to 46.2 ps (44.3 ps, run 21)
-     - 3.8 ps (run 21)
-     - 41.1 ps (run 21)
-     - 1.7 ps (run 21)
+     - 39.9 to 43.1 ps (41.3 ps, run 22)
+     - 3.1 ps (run 22)
+     - 38.4 ps (run 22)
+     - not reported
 
 The Liberty views carry the clock port's load and its insertion delay to the
 port registers as clock-tree-path arcs. At SS, ``clk`` presents 14.09 fF and
@@ -360,7 +361,7 @@ Latency is counted as in *Interface of the temporal prefilter* (section
 Operation), from the transfer of a target beat to the result beat that holds
 its last sample, with ``res_ready`` high. The guaranteed latency is 14 cycles,
 the specification's limit, whatever the gaps in the target, window and vector
-streams. The measured latency is ``|run-figure: latency_cycles|`` cycles.
+streams. The measured latency is 8 (run 22) cycles.
 
 With every stream valid and ``res_ready`` high, the block's tile times are
 held to the limits below. At 24 window beats a tile, a predict pass at
@@ -375,19 +376,19 @@ the rate that the DMA must sustain to keep the block busy.
      - measured
    * - predict tile time, after the first tile
      - 42.67 cycles
-     - ``|run-figure: predict_tile_cycles|``
+     - 42.67 (``workload``, run 22)
    * - predict tile time at three-word window offsets (``offsets`` run)
      - 42.67 cycles
-     - ``|run-figure: offsets_predict_tile_cycles|``
+     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 22)
    * - update tile time, averaged over the pass
      - 64 cycles
-     - ``|run-figure: update_tile_cycles|``
+     - 50.50 (``workload``, run 22)
    * - update tile time on the testbench's motion fields
      - 64 cycles
-     - ``|run-figure: fields_update_tile_cycles|``
+     - 51.51 (run 22)
    * - longest single tile, tile row starts included
      - none
-     - ``|run-figure: fields_longest_tile_cycles|``
+     - 65 (run 22)
 
 At the worst footprint offsets, every row three words, the window banks leave
 room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
@@ -416,26 +417,26 @@ in every run, and these are estimates.
      - clock
      - SRAMs (estimate)
    * - ``workload`` (full load)
-     - 107.82 mW (run 21)
-     - 25.07 mW (run 21)
-     - 19.61 mW (run 21)
-     - 34.13 mW (run 21)
+     - 108.26 mW (run 22)
+     - 25.33 mW (run 22)
+     - 20.01 mW (run 22)
+     - 33.92 mW (run 22)
      - 29.0 mW
    * - ``idle``
-     - 32.85 mW (run 21)
-     - 0.39 mW (run 21)
-     - 0.20 mW (run 21)
-     - 3.26 mW (run 21)
+     - 32.63 mW (run 22)
+     - 0.40 mW (run 22)
+     - 0.21 mW (run 22)
+     - 3.03 mW (run 22)
      - 29.0 mW
    * - ``haar``
-     - 77.72 mW (run 21)
-     - 15.83 mW (run 21)
-     - 9.75 mW (run 21)
-     - 23.14 mW (run 21)
+     - 77.90 mW (run 22)
+     - 15.98 mW (run 22)
+     - 10.05 mW (run 22)
+     - 22.87 mW (run 22)
      - 29.0 mW
 
-The standard-cell totals are 78.82, 3.85 and 48.72 mW (run 21), so idle and
-Haar take 4.88% and 61.81% of full load, within the specification's 15% and
+The standard-cell totals are 79.26, 3.63 and 48.90 mW (run 22, without the
+ECO's buffers), so idle and Haar take 4.59% and 61.70% of full load, within the specification's 15% and
 75%. Each run is taken whole, reset included, and the activity is that of a
 zero-delay simulation, so glitches are not counted. The hand-off views hold
 each run's report and the SAIF file that it came from.

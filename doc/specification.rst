@@ -704,30 +704,201 @@ Size
      - 6,408 um2
      - 4 x 16.72 x 84 + 2 x 8.36 x 42 + 14.63 x 6, from the kit's LEF
    * - standard cells
-     - 137,800 synthesized, 20,600 flops
-     - run 01 (ABC mapping, LVT, slow corner); the plan expected about 40,000
-   * - cell area
-     - 17,313 um2 synthesized, 18,819 um2 with scan flops
-     - run 05, as the floorplan script counts it (the scan swap adds 1,506 um2)
-   * - core area at 48%
-     - 52,570 um2
-     - run 05, (18,819 + 6,408) / 0.48, sized by the floorplan script
-   * - outline, height 1.4 x width
-     - 197.5 x 276.5 um (die), 193.2 x 272.2 um (core)
-     - run 05
+     - 145,346 synthesized, 20,957 flops
+     - run 22 (ABC mapping, LVT, slow corner)
+   * - outline
+     - 196.614 x 275.4 um (die, 54,147.5 um2), 192.294 x 271.08 um (core)
+     - fixed at the limit of 54,150 um2, the outline that run 21 sized at 48%
+   * - starting utilization
+     - 49.64%
+     - run 22, cells with scan flops plus macros over the core
    * - core height needed
      - 176 um
      - two 84 um macros stacked, with their halos
 
-The plan expected about 40,000 cells at six lanes, from which a 133 by 186 um
-outline followed. The first synthesis gave about three and a half times that
-(run 01). The difference is in the buffering of the data flow rather than in
-the arithmetic: the two operand engines hold about 11,300 flops in their fetch,
-return and row-pair queues, and each flop with a load enable also costs a mux.
-The outline is sized by the floorplan script from the netlist after the scan
-swap, so it followed the count without a change to the flow. The stacked window
-pairs need 176 um of core height, and the outline now gives 271 um, which
-leaves room above and below the pairs for the lanes.
+The statement of work estimates about 50,000 cells, and the plan expected
+about 40,000 at six lanes. The first synthesis gave about three and a half
+times that (run 01), and the window stream change of run 22 added about
+8,000 more (the edge replication and the footprint clamp in the engines). The
+table below, from run 22's final netlist (``make unit-sizes``), shows where
+the cells are. The difference is in the buffering of the data flow rather than
+in the arithmetic. The two operand engines hold more than half of all cells:
+each has about 5,800 flops in its per-bank read and returned-word queues, its
+descriptor queue and its row-pair queue (four entries of two 16-sample rows),
+and each flop with a load enable also costs a mux. The mapper keeps the 15
+candidates of each side in flops and sorts them, about 3,500 flops. The
+lifting path proper is small, about 500 cells a lane, and the lifting side's
+gearboxes and target and operand queues take the rest of ``u_lift``. The flow
+adds about 19,000 cells of clock tree, hold and repair buffers.
+
+.. Table written by scripts/unit_sizes.py from run 22's 6_final.v and 6_final.def.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - cell area (um2)
+     - share
+     - SRAMs (um2)
+   * - window loader A (u_loader_a)
+     - 4,519
+     - 702
+     - 621.4
+     - 3.0%
+     - 
+   * - window loader B (u_loader_b)
+     - 4,780
+     - 702
+     - 631.3
+     - 3.0%
+     - 
+   * - operand engine A (u_engine_a)
+     - 40,301
+     - 5,774
+     - 5,476.5
+     - 26.0%
+     - 2 (2,809.0)
+   * - operand engine B (u_engine_b)
+     - 40,057
+     - 5,776
+     - 5,452.3
+     - 25.9%
+     - 2 (2,809.0)
+   * - mapper (u_mapper)
+     - 18,797
+     - 3,472
+     - 2,797.3
+     - 13.3%
+     - 3 (790.0)
+   * - lifting side, outside the lanes (u_lift)
+     - 15,037
+     - 2,931
+     - 2,239.9
+     - 10.6%
+     - 
+   * - lifting lane 0 (u_lift.g_lane[0])
+     - 535
+     - 64
+     - 72.5
+     - 0.3%
+     - 
+   * - lifting lane 1 (u_lift.g_lane[1])
+     - 504
+     - 64
+     - 69.1
+     - 0.3%
+     - 
+   * - lifting lane 2 (u_lift.g_lane[2])
+     - 452
+     - 64
+     - 64.3
+     - 0.3%
+     - 
+   * - lifting lane 3 (u_lift.g_lane[3])
+     - 494
+     - 64
+     - 67.8
+     - 0.3%
+     - 
+   * - lifting lane 4 (u_lift.g_lane[4])
+     - 485
+     - 64
+     - 67.0
+     - 0.3%
+     - 
+   * - lifting lane 5 (u_lift.g_lane[5])
+     - 486
+     - 64
+     - 67.3
+     - 0.3%
+     - 
+   * - sequencer (u_sequencer)
+     - 4,296
+     - 1,010
+     - 682.3
+     - 3.2%
+     - 
+   * - register file (u_regfile)
+     - 54
+     - 23
+     - 11.0
+     - 0.1%
+     - 
+   * - register bridge (u_bridge)
+     - 441
+     - 108
+     - 69.2
+     - 0.3%
+     - 
+   * - pass contexts (u_context_*)
+     - 797
+     - 71
+     - 101.7
+     - 0.5%
+     - 
+   * - clock gates and their copies (u_gate_*)
+     - 200
+     - 0
+     - 52.5
+     - 0.2%
+     - 
+   * - reset synchronizers (u_core_reset, u_cfg_reset)
+     - 14
+     - 4
+     - 2.0
+     - 0.0%
+     - 
+   * - logic between units
+     - 100
+     - 0
+     - 9.0
+     - 0.0%
+     - 
+   * - clock tree, balance and SRAM clock buffers
+     - 3,848
+     - 0
+     - 1,094.7
+     - 5.2%
+     - 
+   * - port buffers
+     - 720
+     - 0
+     - 52.7
+     - 0.3%
+     - 
+   * - hold buffers
+     - 9,704
+     - 0
+     - 707.4
+     - 3.4%
+     - 
+   * - timing and slew repair cells
+     - 5,010
+     - 0
+     - 651.5
+     - 3.1%
+     - 
+   * - tie-cell copies
+     - 5
+     - 0
+     - 0.2
+     - 0.0%
+     - 
+   * - total
+     - 151,636
+     - 20,957
+     - 21,060.9
+     - 100.0%
+     - 7 (6,407.9)
+
+The table leaves out the physical-only cells: 101,418 decap cells
+(20,166.6 um2), 89,372 fill cells (1,863.6 um2) and 6,772 tap cells
+(197.5 um2). Synthesis cells carry no unit in their names, so the script
+gives each the unit that most of its inputs come from (107,918 cells), or the
+one it feeds when its inputs are tied between units (3,163). This is a
+heuristic, not the RTL hierarchy.
 
 Placement
 ~~~~~~~~~

@@ -209,6 +209,15 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 145,996 cells, 20,405 um2; ``SIGNOFF OPEN``, 27 passed, only the offsets goal open
+   * - 22
+     - ``f7a2ba2``, from a clean checkout (a first attempt of ``c821e6d`` stopped after global routing)
+     - whole flow on the fixed outline, ECO stopped in its hold session on a bus net name (fixed in ``272a588``), final stage, GDS, views, whole sign-off run
+     - -9.4 (SS, sign-off, no ECO)
+     - -67.9
+     - -22.3 (FF), -31.4 (SS), sign-off, no ECO
+     - 0
+     - 0 router violations
+     - 151,636 cells, 21,061 um2; ``SIGNOFF FAIL``, 25 passed, slack, clocks and electrical failed, every goal passed
 
-Records: ``01-first-synthesis.rst`` to ``21-clean-run.rst`` beside this file
+Records: ``01-first-synthesis.rst`` to ``22-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's).

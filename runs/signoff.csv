@@ -1,21 +1,42 @@
 name,figure,value
-mctf,bench_cycles,30832
-mctf,bench_fields_longest_tile_cycles,150
-mctf,bench_fields_update_tile_cycles,59.67
+mctf,bench_cycles,30496
+mctf,bench_fields_longest_tile_cycles,65
+mctf,bench_fields_update_tile_cycles,51.51
 mctf,bench_latency_cycles,8
-mctf,bench_offsets_predict_tile_cycles,48.33
+mctf,bench_offsets_10_late_cycles,0
+mctf,bench_offsets_10_predict_tile_cycles,42.68
+mctf,bench_offsets_120_late_cycles,-1
+mctf,bench_offsets_120_predict_tile_cycles,42.67
+mctf,bench_offsets_13_late_cycles,0
+mctf,bench_offsets_13_predict_tile_cycles,42.67
+mctf,bench_offsets_16_late_cycles,0
+mctf,bench_offsets_16_predict_tile_cycles,42.68
+mctf,bench_offsets_240_late_cycles,-1
+mctf,bench_offsets_240_predict_tile_cycles,42.67
+mctf,bench_offsets_2_late_cycles,2
+mctf,bench_offsets_2_predict_tile_cycles,43.33
+mctf,bench_offsets_4_late_cycles,0
+mctf,bench_offsets_4_predict_tile_cycles,42.71
+mctf,bench_offsets_5_late_cycles,0
+mctf,bench_offsets_5_predict_tile_cycles,42.67
+mctf,bench_offsets_64_late_cycles,0
+mctf,bench_offsets_64_predict_tile_cycles,42.67
+mctf,bench_offsets_7_late_cycles,0
+mctf,bench_offsets_7_predict_tile_cycles,42.69
+mctf,bench_offsets_late_cycles,0
+mctf,bench_offsets_predict_tile_cycles,42.67
 mctf,bench_predict_tile_cycles,42.67
-mctf,bench_update_tile_cycles,51.99
-mctf,cell_area_um2,20404.7
+mctf,bench_update_tile_cycles,50.5
+mctf,cell_area_um2,21060.9
 mctf,core_area_um2,52127.1
 mctf,die_area_um2,54147.5
 mctf,excepted_endpoints,227
 mctf,exceptions,17
-mctf,hold_slack_ns,0.000372
+mctf,hold_slack_ns,-0.03144
 mctf,max_delays_ns,1
 mctf,period_ns,1
-mctf,power_mw,123.308
-mctf,setup_slack_ns,0.017126
-mctf,synth_cells,137053
-mctf,timed_endpoints,84814
-mctf,wire_length_um,705410
+mctf,power_mw,123.658
+mctf,setup_slack_ns,-0.009362
+mctf,synth_cells,145346
+mctf,timed_endpoints,86002
+mctf,wire_length_um,727254
