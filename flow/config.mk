@@ -119,6 +119,10 @@ export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20
 export MCTF_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MCTF_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Gate copies whose port registers are clocked more than this many ps ahead
+# of all port registers' mean get balancing buffers (eco_hold.tcl); run 22's
+# routed tree had one copy 47.5 ps early at SS, against at most 50 allowed
+export MCTF_ECO_PORT_EARLY  = 20
 # Loads a slew buffer takes, and the half perimeter of their box
 export MCTF_ECO_SLEW_LOADS  = 16
 export MCTF_ECO_SLEW_SPAN_UM = 30

@@ -41,6 +41,123 @@ proc ::mctf_read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Port registers balanced at their clock gates. Port budgets count from the
+# mean clock arrival at the registers on port paths, and the clock report
+# holds each of them within 50 ps of that mean. The tree's own balancing
+# (gate_balance.tcl) reads estimated wires: in run 22, u_gate_intake's copy
+# clone7, whose 117 registers all take inputs, was 10.5 ps early after the
+# tree and 47.5 ps early on the routed wiring at SS, and 24 of them were over
+# 50 ps. The slow session measures the mean arrival of each gate copy's port
+# registers on the extracted wiring and puts buffers in front of the copies
+# more than MCTF_ECO_PORT_EARLY ps early, about MCTF_BALANCE_STEP ps each, and
+# writes them to a list; the hold session puts the same buffers in first.
+# Registers that no gate copy clocks, and late copies, are reported only.
+source $::env(MCTF_FLOW_DIR)/clock_gates.tcl
+set port_balance_list $::env(RESULTS_DIR)/5_eco_port_balance.tsv
+
+# A clock buffer in front of a clock gate's clock pin, placed at the gate
+proc ::mctf_gate_buffer {gate_name master name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} { error "eco: clock gate $gate_name is not in the database" }
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set buffered [odb::dbNet_create $block "${name}_out"]
+  $buffered setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# {register clock pin} of each register of clock clk that a port path starts
+# or ends at
+proc ::mctf_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} { lappend inputs $port }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1000] {
+    set pin [get_property $path startpoint]
+    if {[$pin is_top_level_port]} continue
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[dict exists $registers [get_full_name [$pin instance]]]} { lappend clock_pins $pin }
+  }
+  if {[llength $clock_pins] == 0} { error "eco: no port register of clk found" }
+  return $clock_pins
+}
+
+# Mean arrival (between early and late) in ps of the port registers, over all
+# and for each gate copy: {mean {gate mean ...} free_count}
+proc ::mctf_port_arrivals {clock_pins} {
+  set ::mctf::gate_cache {}
+  set all {}
+  set by_gate {}
+  set free 0
+  foreach pin $clock_pins {
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend all $time
+    set gate [::mctf::gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      incr free
+      continue
+    }
+    dict lappend by_gate $gate $time
+  }
+  set means {}
+  dict for {gate times} $by_gate {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means $free]
+}
+
+# Slow session: buffers in rounds until no copy is early; {gate count} pairs
+proc ::mctf_port_balance {} {
+  set master [[ord::get_db] findMaster $::env(MCTF_BALANCE_BUFFER)]
+  if {$master eq "NULL"} { error "eco: no cell $::env(MCTF_BALANCE_BUFFER) for clock balancing" }
+  set step $::env(MCTF_BALANCE_STEP)
+  set early $::env(MCTF_ECO_PORT_EARLY)
+  set clock_pins [::mctf_port_registers]
+  set added {}
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [::mctf_port_arrivals $clock_pins] mean means free
+    set first [tcl::mathfunc::min {*}[dict values $means]]
+    set last [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "eco: port balance round %d, %d port registers, mean %.1f ps, %d gate copies %.1f to %.1f ps from it, %d registers under no gate" \
+      $round [llength $clock_pins] $mean [dict size $means] [expr {$first - $mean}] [expr {$last - $mean}] $free]
+    set count 0
+    dict for {gate value} $means {
+      if {$mean - $value <= $early} continue
+      set buffers [expr {max(1, int(floor(($mean - $value) / $step + 0.5)))}]
+      puts [format "eco: gate copy %s %.1f ps early, %d buffers" $gate [expr {$mean - $value}] $buffers]
+      for {set index 0} {$index < $buffers} {incr index} {
+        set name "${::mctf_prefix}_port_clock_[llength $added]"
+        ::mctf_gate_buffer $gate $master $name
+        lappend added [list $gate $name]
+        incr count
+      }
+    }
+    if {$count == 0} break
+  }
+  return $added
+}
+
 # Pins over, or within a margin of, their slew or load limit, and their nets.
 # report_check_types -violators is not used: on run 17's final database at the
 # fast corner it listed no load violator and sta::max_capacitance_violation_count
@@ -125,6 +242,10 @@ if {$step eq "setup"} {
   read_spef $spef
   ::mctf_read_constraints
 
+  set out [open $port_balance_list w]
+  foreach pair [::mctf_port_balance] { puts $out [join $pair "\t"] }
+  close $out
+
   # Setup misses are mended by cell sizes alone, so that no cell is added
   # here; the hold session applies the sizes from the list. Cells keep their
   # places until the hold session legalizes them with its own new cells.
@@ -188,6 +309,23 @@ if {$step eq "setup"} {
 
 read_spef $spef
 ::mctf_read_constraints
+
+# The global router follows every change from here on: a net made before
+# this point would get no guide.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# The slow session's port-register balancing buffers, ahead of its sizes
+set added {}
+set balance_master [[ord::get_db] findMaster $::env(MCTF_BALANCE_BUFFER)]
+set in [open $port_balance_list r]
+while {[gets $in line] >= 0} {
+  lassign [split $line "\t"] gate_name name
+  lappend added [::mctf_gate_buffer $gate_name $balance_master $name]
+}
+close $in
+puts "eco: [llength $added] port-register balancing buffers from the slow session"
 
 # The slow session's cell sizes
 set resized {}
@@ -294,11 +432,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-set added {}
 set short 0
 dict for {name count} $need {
   set pin [get_pins -quiet $name]
