@@ -25,3 +25,17 @@ UNIT_DEF ?= $(RESULTS)/6_final.def
 unit-sizes:
 	$(PYTHON_EXE) scripts/unit_sizes.py $(UNIT_NETLIST) --def $(UNIT_DEF) \
 		--lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# Release: the sign-off's release bars on the build that `make signoff`
+# left (its own output folder, so that the sign-off run's stays), then the
+# hand-off folder's contents with their sizes in bytes. The contents are
+# listed whatever the verdict; the target fails with the sign-off.
+.PHONY: release
+release:
+	mkdir -p build; status=0; \
+	signoff run signoff/mctf.toml --release --out build/signoff-release > build/signoff-release.log 2>&1 || status=1; \
+	tail -n 60 build/signoff-release.log; \
+	test -d $(WORK_HOME)/views || { echo "release: no hand-off folder $(WORK_HOME)/views"; exit 1; }; \
+	(cd $(WORK_HOME)/views && find . -type f -printf '%P\t%s\n' | LC_ALL=C sort) > build/handoff_contents.tsv; \
+	cat build/handoff_contents.tsv; \
+	exit $$status
