@@ -39,3 +39,9 @@ release:
 	(cd $(WORK_HOME)/views && find . -type f -printf '%P\t%s\n' | LC_ALL=C sort) > build/handoff_contents.tsv; \
 	cat build/handoff_contents.tsv; \
 	exit $$status
+
+# Figures of the hand-off views for the integration notes: pins by edge,
+# supply pins, and each clock port's load and clock-tree-path arcs by corner
+.PHONY: view-figures
+view-figures:
+	$(PYTHON_EXE) scripts/view_figures.py $(WORK_HOME)/views
