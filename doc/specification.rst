@@ -704,14 +704,14 @@ Size
      - 6,408 um2
      - 4 x 16.72 x 84 + 2 x 8.36 x 42 + 14.63 x 6, from the kit's LEF
    * - standard cells
-     - 145,346 synthesized, 20,957 flops
-     - run 22 (ABC mapping, LVT, slow corner)
+     - 143,006 synthesized, 20,958 flops
+     - run 24 (ABC mapping, LVT, slow corner)
    * - outline
      - 196.614 x 275.4 um (die, 54,147.5 um2), 192.294 x 271.08 um (core)
      - fixed at the limit of 54,150 um2, the outline that run 21 sized at 48%
    * - starting utilization
-     - 49.64%
-     - run 22, cells with scan flops plus macros over the core
+     - 49.17%
+     - run 24, cells with scan flops plus macros over the core
    * - core height needed
      - 176 um
      - two 84 um macros stacked, with their halos
@@ -720,7 +720,7 @@ The statement of work estimates about 50,000 cells, and the plan expected
 about 40,000 at six lanes. The first synthesis gave about three and a half
 times that (run 01), and the window stream change of run 22 added about
 8,000 more (the edge replication and the footprint clamp in the engines). The
-table below, from run 22's final netlist (``make unit-sizes``), shows where
+table below, from run 24's final netlist (``make unit-sizes``), shows where
 the cells are. The difference is in the buffering of the data flow rather than
 in the arithmetic. The two operand engines hold more than half of all cells:
 each has about 5,800 flops in its per-bank read and returned-word queues, its
@@ -729,9 +729,10 @@ and each flop with a load enable also costs a mux. The mapper keeps the 15
 candidates of each side in flops and sorts them, about 3,500 flops. The
 lifting path proper is small, about 500 cells a lane, and the lifting side's
 gearboxes and target and operand queues take the rest of ``u_lift``. The flow
-adds about 19,000 cells of clock tree, hold and repair buffers.
+adds about 21,000 cells of clock tree, port, hold and repair buffers (run 24),
+of which 10,804 are hold buffers.
 
-.. Table written by scripts/unit_sizes.py from run 22's 6_final.v and 6_final.def.
+.. Table written by scripts/unit_sizes.py (make unit-sizes) from run 24's 6_final.v and 6_final.def.
 
 .. list-table::
    :header-rows: 1
@@ -743,142 +744,142 @@ adds about 19,000 cells of clock tree, hold and repair buffers.
      - share
      - SRAMs (um2)
    * - window loader A (u_loader_a)
-     - 4,519
+     - 4,545
      - 702
-     - 621.4
+     - 621.6
      - 3.0%
      - 
    * - window loader B (u_loader_b)
-     - 4,780
+     - 4,739
      - 702
-     - 631.3
+     - 630.8
      - 3.0%
      - 
    * - operand engine A (u_engine_a)
-     - 40,301
-     - 5,774
-     - 5,476.5
-     - 26.0%
+     - 39,433
+     - 5,775
+     - 5,379.9
+     - 25.6%
      - 2 (2,809.0)
    * - operand engine B (u_engine_b)
-     - 40,057
-     - 5,776
-     - 5,452.3
-     - 25.9%
+     - 39,479
+     - 5,775
+     - 5,375.3
+     - 25.6%
      - 2 (2,809.0)
    * - mapper (u_mapper)
-     - 18,797
+     - 18,801
      - 3,472
-     - 2,797.3
+     - 2,798.0
      - 13.3%
      - 3 (790.0)
    * - lifting side, outside the lanes (u_lift)
-     - 15,037
-     - 2,931
-     - 2,239.9
-     - 10.6%
+     - 14,592
+     - 2,932
+     - 2,206.6
+     - 10.5%
      - 
    * - lifting lane 0 (u_lift.g_lane[0])
-     - 535
-     - 64
-     - 72.5
-     - 0.3%
-     - 
-   * - lifting lane 1 (u_lift.g_lane[1])
-     - 504
-     - 64
-     - 69.1
-     - 0.3%
-     - 
-   * - lifting lane 2 (u_lift.g_lane[2])
-     - 452
-     - 64
-     - 64.3
-     - 0.3%
-     - 
-   * - lifting lane 3 (u_lift.g_lane[3])
-     - 494
-     - 64
-     - 67.8
-     - 0.3%
-     - 
-   * - lifting lane 4 (u_lift.g_lane[4])
-     - 485
+     - 472
      - 64
      - 67.0
      - 0.3%
      - 
-   * - lifting lane 5 (u_lift.g_lane[5])
-     - 486
+   * - lifting lane 1 (u_lift.g_lane[1])
+     - 448
      - 64
-     - 67.3
+     - 63.6
+     - 0.3%
+     - 
+   * - lifting lane 2 (u_lift.g_lane[2])
+     - 471
+     - 64
+     - 65.8
+     - 0.3%
+     - 
+   * - lifting lane 3 (u_lift.g_lane[3])
+     - 493
+     - 64
+     - 68.0
+     - 0.3%
+     - 
+   * - lifting lane 4 (u_lift.g_lane[4])
+     - 484
+     - 64
+     - 67.2
+     - 0.3%
+     - 
+   * - lifting lane 5 (u_lift.g_lane[5])
+     - 490
+     - 64
+     - 68.8
      - 0.3%
      - 
    * - sequencer (u_sequencer)
-     - 4,296
+     - 4,234
      - 1,010
-     - 682.3
+     - 677.6
      - 3.2%
      - 
    * - register file (u_regfile)
-     - 54
+     - 59
      - 23
-     - 11.0
+     - 11.4
      - 0.1%
      - 
    * - register bridge (u_bridge)
-     - 441
+     - 437
      - 108
-     - 69.2
+     - 69.3
      - 0.3%
      - 
    * - pass contexts (u_context_*)
-     - 797
+     - 754
      - 71
-     - 101.7
+     - 95.8
      - 0.5%
      - 
    * - clock gates and their copies (u_gate_*)
      - 200
      - 0
      - 52.5
-     - 0.2%
+     - 0.3%
      - 
    * - reset synchronizers (u_core_reset, u_cfg_reset)
-     - 14
+     - 15
      - 4
-     - 2.0
+     - 2.1
      - 0.0%
      - 
    * - logic between units
-     - 100
+     - 123
      - 0
-     - 9.0
-     - 0.0%
+     - 11.3
+     - 0.1%
      - 
    * - clock tree, balance and SRAM clock buffers
-     - 3,848
+     - 4,108
      - 0
-     - 1,094.7
-     - 5.2%
+     - 1,121.4
+     - 5.3%
      - 
    * - port buffers
-     - 720
+     - 778
      - 0
-     - 52.7
+     - 56.7
      - 0.3%
      - 
    * - hold buffers
-     - 9,704
+     - 10,804
      - 0
-     - 707.4
-     - 3.4%
+     - 787.6
+     - 3.8%
      - 
    * - timing and slew repair cells
-     - 5,010
+     - 5,276
      - 0
-     - 651.5
-     - 3.1%
+     - 687.0
+     - 3.3%
      - 
    * - tie-cell copies
      - 5
@@ -887,17 +888,17 @@ adds about 19,000 cells of clock tree, hold and repair buffers.
      - 0.0%
      - 
    * - total
-     - 151,636
-     - 20,957
-     - 21,060.9
+     - 151,240
+     - 20,958
+     - 20,985.7
      - 100.0%
      - 7 (6,407.9)
 
-The table leaves out the physical-only cells: 101,418 decap cells
-(20,166.6 um2), 89,372 fill cells (1,863.6 um2) and 6,772 tap cells
+The table leaves out the physical-only cells: 101,381 decap cells
+(20,250.0 um2), 89,096 fill cells (1,855.4 um2) and 6,772 tap cells
 (197.5 um2). Synthesis cells carry no unit in their names, so the script
-gives each the unit that most of its inputs come from (107,918 cells), or the
-one it feeds when its inputs are tied between units (3,163). This is a
+gives each the unit that most of its inputs come from (106,219 cells), or the
+one it feeds when its inputs are tied between units (2,756). This is a
 heuristic, not the RTL hierarchy.
 
 Placement

@@ -27,13 +27,15 @@ TOP_GROUPS = (
     (re.compile(r"u_(core|cfg)_reset$"), "reset synchronizers (u_core_reset, u_cfg_reset)"),
 )
 
-# Cells that the flow adds, by the names that its steps give them
+# Cells that the flow adds, by the names that its steps give them (the ECO's
+# rounds after the first put their number after "eco", and its port-register
+# balancing buffers are clock buffers)
 FLOW = (
-    (re.compile(r"(clkbuf_\w+|clkload\d+|clock_balance_\d+|delaybuf_\d+_\w+|mctf_ram_clk_\d+|mctf_clk_far_\d+)$"),
+    (re.compile(r"(clkbuf_\w+|clkload\d+|clock_balance_\d+|delaybuf_\d+_\w+|mctf_ram_clk_\d+|mctf_clk_far_\d+|eco\d*_port_clock_\d+)$"),
      "clock tree, balance and SRAM clock buffers"),
-    (re.compile(r"(input\d+|output\d+|eco_port_\d+)$"), "port buffers"),
-    (re.compile(r"(hold\d+|eco_hold_\d+)$"), "hold buffers"),
-    (re.compile(r"(place\d+|rebuffer\d+|wire\d+|load_slew\d+|eco_slew_\d+|clone\d+|max_cap\d+|max_length\d+)$"), "timing and slew repair cells"),
+    (re.compile(r"(input\d+|output\d+|eco\d*_port_\d+)$"), "port buffers"),
+    (re.compile(r"(hold\d+|eco\d*_hold_\d+)$"), "hold buffers"),
+    (re.compile(r"(place\d+|rebuffer\d+|wire\d+|load_slew\d+|eco\d*_slew_\d+|clone\d+|max_cap\d+|max_length\d+)$"), "timing and slew repair cells"),
     (re.compile(r"_\d+__\d+$"), "tie-cell copies"),
 )
 SYNTHESIS = re.compile(r"_\d+_$")
