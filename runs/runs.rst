@@ -218,6 +218,25 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 151,636 cells, 21,061 um2; ``SIGNOFF FAIL``, 25 passed, slack, clocks and electrical failed, every goal passed
+   * - 23
+     - ``724f9d7``, from a clean checkout
+     - whole flow to the ECO's first route, stopped there by a machine restart; no verdict (told in run 24's record)
+     - +2.1 (SS, placed, own STA); +17.6 (SS, ECO before its route)
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+   * - 24
+     - ``473bbc0``, from a clean checkout (release 1.0)
+     - whole flow, ECO in two rounds (second after hold at FF fell to -1.1 ps on its first route), final stage, GDS, views, whole sign-off run, release run
+     - +13.0 (SS, sign-off)
+     - 0
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 151,240 cells, 20,985.7 um2; ``SIGNOFF PASS``, 28 passed
 
-Records: ``01-first-synthesis.rst`` to ``22-clean-run.rst`` beside this file
-(run 16 is told in run 17's record, run 20 in run 21's).
+Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
+(run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's),
+and ``release-1.0.rst`` for the release.
