@@ -8,11 +8,11 @@ vectors from the frame-store DMA and gives its results to the coding pipe. Its
 function, ports and registers are given in *Interface of the temporal
 prefilter*, and its design in *Specification of the temporal prefilter*.
 
-Every figure below names the run that measured it. Run 22 is the clean run of
-the current RTL. Its ECO stopped on a script fault, so it is not signed off
-(see the README), and figures that the ECO would change are marked as without
-it. Figures of run 21, the run before the window stream change, are named as
-such where run 22 has none of its own.
+Every figure below names the run that measured it. Run 24 is the release run:
+``make signoff`` from a clean checkout of the release commit, whose final
+database the hand-off views come from (see the README for its verdict and
+``runs/release-1.0.rst`` for the release). Figures of an earlier run are named
+as such where run 24 has none of its own.
 
 Outline and pins
 ----------------
@@ -25,7 +25,7 @@ left corner.
 
 Data flows from west to east, from the frame-store DMA to the coding pipe.
 Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
-(every second track), as the LEF of run 21 places them.
+(every second track), as the LEF of run 24 places them.
 
 .. list-table::
    :header-rows: 1
@@ -34,18 +34,18 @@ Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
      - ports
      - pins
      - layer
-     - span along the edge (run 21)
+     - span along the edge (run 24)
    * - west
      - window stream (``win_valid``, ``win_data[511:0]``, ``win_ready``) and
        target stream (``tgt_valid``, ``tgt_data[127:0]``, ``tgt_ready``)
      - 644
      - M4
-     - y = 92.5 to 274.6 um
+     - y = 101.7 to 274.6 um
    * - east
      - result stream (``res_valid``, ``res_data[127:0]``, ``res_ready``)
      - 130
      - M4
-     - y = 164.0 to 213.0 um
+     - y = 180.7 to 221.8 um
    * - north
      - vector stream (``vec_valid``, ``vec_data[63:0]``, ``vec_ready``) and
        register port (``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
@@ -53,7 +53,7 @@ Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
        ``reg_rdata[31:0]``)
      - 143
      - M5
-     - x = 97.7 to 195.8 um
+     - x = 95.1 to 195.8 um
    * - south
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[63:0]``,
        ``scan_out[63:0]``
@@ -75,7 +75,7 @@ The block's grid has M1 and M2 rails along the cell rows, M5 straps and
 horizontal M6 straps. The M6 straps are laid directly under the places where
 the top's M8 straps must run, and short minimum-width M7 stubs join each M6
 strap to the M8 strap above. The stubs are the block's ``VDD`` and ``VSS``
-pins, 2,450 for each net in run 21 (98 stub columns on 25 straps).
+pins, 2,450 for each net in run 24 (98 stub columns on 25 straps).
 
 The top must run horizontal M8 straps of both nets over the whole width of the
 block at the positions below, and connect them to every stub with a V7 via.
@@ -113,7 +113,7 @@ Every third M7 track over the whole outline belongs to the top's pipe-to-pipe
 buses. The block puts no wire, via or stub on those tracks, and the LEF leaves
 them open while it blocks the rest of M7. M7 tracks lie on a 0.064 um pitch
 from x = 0.016 um, so the reserved tracks are at x = 0.016 + 0.192 n um,
-n = 0 to 1023 (1,024 tracks, all open in the LEF of run 21). The top must place
+n = 0 to 1023 (1,024 tracks, all open in the LEF of run 24). The top must place
 the block so that its bus tracks fall on those positions, which puts the
 block's x position on a 0.192 um grid. Only a minimum-width (0.032 um) wire fits
 on the two free tracks between reserved ones, which is why the block has no M7
@@ -133,17 +133,17 @@ their stated power.
    :header-rows: 1
 
    * - rail
-     - block's drop (run 22)
-     - left for the top (run 22)
-     - worst point in the block (run 22)
+     - block's drop (run 24)
+     - left for the top (run 24)
+     - worst point in the block (run 24)
    * - ``VDD``
-     - 1.19% (8.36 mV)
-     - 1.81% (12.64 mV)
+     - 1.19% (8.35 mV)
+     - 1.81% (12.65 mV)
      - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.6)
    * - ``VSS``
-     - 1.55% (10.82 mV)
-     - 1.45% (10.18 mV)
-     - a clock buffer at (62.9, 205.2)
+     - 1.23% (8.62 mV)
+     - 1.77% (12.38 mV)
+     - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.3)
 
 The grid is designed for 2%. The top's allowance follows the block's own
 drop, so it must be taken from the run that is handed off.
@@ -157,7 +157,13 @@ so the top needs no phase or frequency relationship between them. In scan
 shift both run at 100 MHz.
 
 Each clock has one tree from its port. The insertion delay below runs from the
-port to the clock pins of the registers, with extracted parasitics.
+port to the clock pins of the registers, with extracted parasitics, in run 24.
+The columns for all registers come from the project's clock report
+(``make clock-report`` on the final database and the flow's parasitics); the
+port-register columns are the sign-off's ``clocks`` check, which extracts the
+layout itself and puts the earliest port register about 25 ps earlier at SS
+than the clock report does (395.1 against 420.3 ps for
+``u_sequencer.tile_done_q``).
 
 .. list-table::
    :header-rows: 1
@@ -168,30 +174,32 @@ port to the clock pins of the registers, with extracted parasitics.
      - port registers, mean
      - port-register skew
    * - ``clk``, SS
-     - 380.5 to 473.1 ps (438.7 ps, run 22)
-     - 92.6 ps (run 22)
-     - 406.3 ps (run 22)
-     - 52.3 ps (run 22, against the limit of 50 ps, a miss)
+     - 420.3 to 540.2 ps (476.4 ps)
+     - 119.9 ps
+     - 441.9 ps (1,511 registers)
+     - 46.8 ps (limit 50 ps)
    * - ``clk``, FF
-     - 238.7 to 303.7 ps (275.1 ps, run 22)
-     - 65.0 ps (run 22)
-     - 255.8 ps (run 22)
-     - not reported
+     - 266.8 to 341.1 ps (297.0 ps)
+     - 74.3 ps
+     - 276.6 ps
+     - 25.8 ps (limit 50 ps)
    * - ``cfg_clk``, SS
-     - 66.8 to 69.8 ps (68.0 ps, run 22)
-     - 3.0 ps (run 22)
-     - 62.9 ps (run 22)
-     - not reported
+     - 71.1 to 73.3 ps (72.4 ps)
+     - 2.2 ps
+     - 67.0 ps (53 registers)
+     - 1.1 ps (limit 200 ps)
    * - ``cfg_clk``, FF
-     - 39.9 to 43.1 ps (41.3 ps, run 22)
-     - 3.1 ps (run 22)
-     - 38.4 ps (run 22)
-     - not reported
+     - 42.4 to 44.7 ps (43.8 ps)
+     - 2.4 ps
+     - 40.7 ps
+     - 1.3 ps (limit 200 ps)
 
 The Liberty views carry the clock port's load and its insertion delay to the
-port registers as clock-tree-path arcs. At SS, ``clk`` presents 14.09 fF and
-its arcs run from 393.9 ps (minimum, rising) to 524.5 ps (maximum, falling),
-and at FF 14.34 fF and 253.9 to 317.7 ps (run 21). The views were written from
+port registers as clock-tree-path arcs (``make view-figures`` lists them). At
+SS, ``clk`` presents 2.27 fF and its arcs run from 381.1 ps (minimum, rising)
+to 550.7 ps (maximum, falling), at TT 2.36 fF and 292.6 to 412.0 ps, and at FF
+2.51 fF and 243.4 to 336.8 ps; ``cfg_clk`` presents 3.91 fF with arcs of 50.9
+to 62.9 ps at SS and 4.37 fF with 32.8 to 37.3 ps at FF (run 24). The views were written from
 the final constraints with propagated clocks and without
 ``set_driving_cell``, so they take the clock at the port as an ideal edge, and
 their setup and hold values at the data ports are single numbers that do not
@@ -265,7 +273,11 @@ is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
      - 3.0 ns
 
 The top's own paths to and from these ports must close in the rest of the
-cycle at SS (0.63 V, 100 C), with hold checked at FF as well. ``test_mode``
+cycle at SS (0.63 V, 100 C), with hold checked at FF as well. Inside the
+block, run 24 leaves +13.0 ps of setup at SS and +3.8 ps of hold at FF, so a
+flat analysis at the top that differs from the block's own by more than a
+few picoseconds can show hold misses inside it; the top's hold analysis
+should include the block's internal paths. ``test_mode``
 and ``scan_en`` are constants in each mode's constraints and have no budget,
 so the block's timing does not cover a change of either while the clocks
 run.
@@ -289,15 +301,16 @@ Scan
 
 The block has 64 scan chains, each within one clock domain. Chains 0 to 62
 shift on ``clk`` and chain 63, the register port's flops, on ``cfg_clk``. In
-run 21, 62 chains hold 327 flops, one holds 328 and chain 63 holds 54. The four
+run 24, 47 chains hold 332 flops, 16 hold 331 and chain 63 holds 54 (20,954
+flops in all). The four
 reset synchronizer flops are not on a chain.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
 at 1, and runs both clocks at 100 MHz. ``test_mode`` opens every clock gate.
 Chain ``n`` goes from ``scan_in[n]`` to ``scan_out[n]``, and a full load takes
-328 shifts (run 21). The chains are in the netlist, and no ATPG patterns or test
+332 shifts (run 24). The chains are in the netlist, and no ATPG patterns or test
 protocol file are delivered. A shift simulation through every chain of the
-final netlist passed on 64 of 64 chains (run 21).
+final netlist passed on 64 of 64 chains (run 24).
 
 Frame-store DMA
 ---------------
@@ -361,7 +374,7 @@ Latency is counted as in *Interface of the temporal prefilter* (section
 Operation), from the transfer of a target beat to the result beat that holds
 its last sample, with ``res_ready`` high. The guaranteed latency is 14 cycles,
 the specification's limit, whatever the gaps in the target, window and vector
-streams. The measured latency is 8 (run 22) cycles.
+streams. The measured latency is 8 cycles (run 24).
 
 With every stream valid and ``res_ready`` high, the block's tile times are
 held to the limits below. At 24 window beats a tile, a predict pass at
@@ -376,19 +389,19 @@ the rate that the DMA must sustain to keep the block busy.
      - measured
    * - predict tile time, after the first tile
      - 42.67 cycles
-     - 42.67 (``workload``, run 22)
+     - 42.67 (``workload``, run 24)
    * - predict tile time at three-word window offsets (``offsets`` run)
      - 42.67 cycles
-     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 22)
+     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 24)
    * - update tile time, averaged over the pass
      - 64 cycles
-     - 50.50 (``workload``, run 22)
+     - 50.50 (``workload``, run 24)
    * - update tile time on the testbench's motion fields
      - 64 cycles
-     - 51.51 (run 22)
+     - 51.51 (run 24)
    * - longest single tile, tile row starts included
      - none
-     - 65 (run 22)
+     - 65 (run 24)
 
 At the worst footprint offsets, every row three words, the window banks leave
 room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
@@ -417,26 +430,26 @@ in every run, and these are estimates.
      - clock
      - SRAMs (estimate)
    * - ``workload`` (full load)
-     - 108.26 mW (run 22)
-     - 25.33 mW (run 22)
-     - 20.01 mW (run 22)
-     - 33.92 mW (run 22)
+     - 108.93 mW (run 24)
+     - 25.33 mW (run 24)
+     - 20.23 mW (run 24)
+     - 34.36 mW (run 24)
      - 29.0 mW
    * - ``idle``
-     - 32.63 mW (run 22)
-     - 0.40 mW (run 22)
-     - 0.21 mW (run 22)
-     - 3.03 mW (run 22)
+     - 33.10 mW (run 24)
+     - 0.40 mW (run 24)
+     - 0.21 mW (run 24)
+     - 3.50 mW (run 24)
      - 29.0 mW
    * - ``haar``
-     - 77.90 mW (run 22)
-     - 15.98 mW (run 22)
-     - 10.05 mW (run 22)
-     - 22.87 mW (run 22)
+     - 78.35 mW (run 24)
+     - 16.00 mW (run 24)
+     - 10.09 mW (run 24)
+     - 23.25 mW (run 24)
      - 29.0 mW
 
-The standard-cell totals are 79.26, 3.63 and 48.90 mW (run 22, without the
-ECO's buffers), so idle and Haar take 4.59% and 61.70% of full load, within the specification's 15% and
+The standard-cell totals are 79.93, 4.10 and 49.35 mW (run 24), so idle and
+Haar take 5.13% and 61.74% of full load, within the specification's 15% and
 75%. Each run is taken whole, reset included, and the activity is that of a
 zero-delay simulation, so glitches are not counted. The hand-off views hold
 each run's report and the SAIF file that it came from.
@@ -490,7 +503,7 @@ The seven SRAMs (four ``fakeram_256x128`` window banks, two
 ``fakeram7_256x32`` map macros and one ``fakeram7_64x28`` vector store) are
 the ASAP7 platform's example memories. They come as a LEF abstract, one
 typical Liberty view and a behavioural model, with no layout and no transistor
-netlist, and their cells in the GDS of run 21 are empty. Several figures rest
+netlist, and their cells in the GDS of run 24 are empty. Several figures rest
 on those views.
 
 .. list-table::
@@ -512,7 +525,7 @@ on those views.
    * - DRC and LVS
      - the abstracts' pin and blockage shapes, so nothing inside an SRAM
        outline is checked
-   * - macro area (6,407.9 um2, run 21)
+   * - macro area (6,407.9 um2, run 24)
      - the abstracts' outlines
 
 Not provided
