@@ -183,6 +183,7 @@ not know (191 cells). A later commit teaches it those names; the size table
 in the specification is that script's output on this run's final netlist.
 
 While the sign-off ran, ``make views`` merged the GDS again from the same
-final DEF (20:25 UTC), because the ECO target that it depends on touches its
-done marker even when every round is done. The sign-off's LVS and DRC had
+final DEF (20:25 UTC). The ECO target that it depends on touched its done
+marker again at that minute although every round was done, the likely cause,
+not traced further. The sign-off's LVS and DRC had
 read the GDS of ``make gds`` before that; the release run read the second.
