@@ -254,9 +254,18 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations after detailed route (78.9 min, 47.8 GB)
      - 724,916 um of wire at detailed route
+   * - 27
+     - ``eeea578``, from a clean checkout (release 1.1 candidate)
+     - whole flow, ECO in three rounds (a second for a pin 0.6% over its slew limit at SS, a third for 6 pins 12.2% over after the second round's route); later stages in the record
+     - +16.5 (SS, ECO check after round 2)
+     - 0
+     - +11.7 (FF, ECO check after round 2)
+     - 0
+     - 0 router violations (detailed route and ECO rounds 1 and 2)
+     - 809,034 um of wire after ECO round 2
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
-run 26 is ``26-incremental-eco.rst``),
+run 26 is ``26-incremental-eco.rst``, run 27 ``27-release-1.1.rst``),
 and ``release-1.0.rst`` for the release.

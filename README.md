@@ -21,7 +21,7 @@ the figures below are release 1.0's.
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run 29 passed. Hold at FF +3.8 ps, under the 6 ps that main's sign-off now asks for |
-| 1.1 | not yet built | | |
+| 1.1 | candidate `eeea578` | 27 (`runs/27-release-1.1.rst`), under way | no verdict yet |
 
 Release 1.0 stays buildable from its commit: `git checkout 473bbc0` and
 `make signoff` (which there ends with an error from its unit-size report,
@@ -168,10 +168,16 @@ Closed:
 
 Open:
 
-* Release 1.1: a clean `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
-  of main, then `make release`, its record against run 24 and the
-  integration notes from it. Until then no build meets main's new hold goal
-  (release 1.0: +3.8 ps at FF).
+* Release 1.1: run 27, a clean `make signoff NUM_CORES=12
+  SIGNOFF_ARGS=--record` of `eeea578`, is under way
+  (`runs/27-release-1.1.rst`): its ECO's first two rounds left hold at
+  +19.4 ps SS, +11.7 ps FF and +16.1 ps TT and setup at +16.5 ps SS on the
+  ECO's own check, but slew at SS went from 0.6% over its limit on one pin
+  after round 1 to 12.2% over on six pins after round 2, each round's full
+  reroute changing the wiring that the slew buffers were chosen on; a third
+  and last round runs. Its verdict, `make release`, the record against run
+  24 and the integration notes from it are still to come. Until then no
+  build meets main's new hold goal (release 1.0: +3.8 ps at FF).
 * An ECO that routes only what it changed: three attempts did not serve
   (`runs/26-incremental-eco.rst`). Run 15 destroyed the wires of the nets on
   the pins that stopped the router (DRT-1231) and tried again, and found a
