@@ -46,7 +46,7 @@ route: grt
 ECO_ROUNDS ?= 1
 ECO_MAX_ROUNDS ?= 3
 ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_rounds.py flow/eco_hold.tcl flow/eco_access.py \
-	flow/eco_route.tcl flow/eco_check.tcl flow/clock_gates.tcl flow/test_free.tcl flow/config.mk \
+	flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/clock_gates.tcl flow/test_free.tcl flow/config.mk \
 	constraints/func.sdc
 eco: route
 	$(PYTHON_EXE) flow/eco_rounds.py --results $(RESULTS) --rounds $(ECO_ROUNDS) --max-rounds $(ECO_MAX_ROUNDS) \

@@ -11,8 +11,16 @@ the slow, fast and typical corners, one session a corner (eco_check.tcl), and
 writes 5_eco_checkR_CORNER.rpt. While hold, slew or load is below the check's
 margins another round runs, up to M rounds; N rounds run in any case.
 
-The last round's database becomes 5_eco.odb (with 5_eco.sdc), which the
-final stage reads. Should a round fail, 5_eco.odb is what the rounds before
+When a round's check is short only on slew, or reads setup at SS under
+the ECO's setup margin, while hold and load keep theirs at every corner, a
+threshold-voltage step (eco_vt.tcl) swaps the drivers of the short pins and
+the cells of the short setup paths for their SLVT twins, which changes no
+wire, and writes 5_eco_Rv.odb; the check then reads it again
+(5_eco_checkRv_CORNER.rpt). If that keeps every margin, no further round
+runs.
+
+The last round's database (or its threshold-voltage step's) becomes
+5_eco.odb (with 5_eco.sdc), which the final stage reads. Should a round fail, 5_eco.odb is what the rounds before
 left (5_route.odb if none); should the margins still be short after round
 M, it is that round's database. Either way the sign-off still gives its
 verdict, and 5_eco.failed says why; `make signoff` fails at its end on that
@@ -55,6 +63,40 @@ def run(command, log):
     status = subprocess.call(command)
     log.append("%s: exit %d, %.0f s" % (command[-1] if command else "", status, time.time() - start))
     return status == 0
+
+
+def read_checks(reports):
+    """The check reports' texts and their result lines, or None if one is missing."""
+    texts = []
+    for report in reports:
+        try:
+            with open(report) as handle:
+                texts.append(handle.read())
+        except FileNotFoundError:
+            texts.append("")
+    results_lines = [line for text in texts for line in text.splitlines() if line.startswith("result: ")]
+    if len(results_lines) != len(CORNERS):
+        return None
+    return texts, results_lines
+
+
+def vt_can_mend(texts):
+    """True when only slew is short, or setup is reported under its margin, at
+    the slow corner, and hold and load keep their margins at every corner: the
+    short items that a threshold-voltage swap can mend without a wire."""
+    rows = {}
+    for corner, text in zip(CORNERS, texts):
+        for line in text.splitlines():
+            fields = line.split()
+            if len(fields) == 5 and fields[0] in ("hold", "setup", "slew", "load"):
+                rows[(corner, fields[0])] = fields[4]
+    if len(rows) != 4 * len(CORNERS):
+        return False
+    if any(rows[(corner, check)] == "SHORT" for corner in CORNERS for check in ("hold", "load")):
+        return False
+    if any(rows[(corner, "slew")] == "SHORT" for corner in CORNERS if corner != "slow"):
+        return False
+    return rows[("slow", "slew")] == "SHORT" or rows[("slow", "setup")] == "reported"
 
 
 def main(argv=None):
@@ -132,20 +174,53 @@ def main(argv=None):
                     os.remove(report)
             stage.write_stamp(done, key, key_text)
         last_good = stem
-        texts = []
-        for report in reports:
-            try:
-                with open(report) as handle:
-                    texts.append(handle.read())
-            except FileNotFoundError:
-                texts.append("")
-        results_lines = [line for text in texts for line in text.splitlines() if line.startswith("result: ")]
-        if len(results_lines) != len(CORNERS):
+        checked = read_checks(reports)
+        if checked is None:
             failure = "the check of round %d FAILED to run (logs 5_4_eco*_check_*)" % round_number
             if os.path.exists(done):
                 os.remove(done)
             break
+        texts, results_lines = checked
         short = any(line == "result: below margin" for line in results_lines)
+
+        # Threshold-voltage step: mends slew and setup at SS without a wire
+        if vt_can_mend(texts):
+            vt_stem = "5_eco_%dv" % round_number
+            vt_done = path("5_eco_round%dv.done" % round_number)
+            vt_reports = [path("5_eco_check%dv_%s.rpt" % (round_number, corner)) for corner in CORNERS]
+            vt_log = "5_4_eco%dv" % round_number
+            if (stage.read_stamp(vt_done) == key and os.path.exists(path(vt_stem + ".odb"))
+                    and all(os.path.exists(report) for report in vt_reports)):
+                print("eco: threshold-voltage step of round %d already done with these inputs" % round_number)
+            else:
+                for name in [vt_done, path(vt_stem + ".odb"), path(vt_stem + ".sdc")] + vt_reports:
+                    if os.path.exists(name):
+                        os.remove(name)
+                swapped = run(orfs + ["run", "RUN_SCRIPT=%s" % os.path.abspath(os.path.join(
+                    os.path.dirname(__file__), "eco_vt.tcl")), "RUN_LOG_NAME_STEM=%s" % vt_log,
+                    "MCTF_ECO_IN=%s" % path(stem + ".odb"),
+                    "MCTF_ECO_OUT=%s" % path(vt_stem + ".odb"),
+                    "MCTF_ECO_VT_LIST=%s" % path(vt_stem + ".tsv")], log)
+                if swapped and os.path.exists(path(vt_stem + ".odb")):
+                    shutil.copyfile(path(stem + ".sdc"), path(vt_stem + ".sdc"))
+                    for corner, report in zip(CORNERS, vt_reports):
+                        ok = run(orfs + ["run", "RUN_SCRIPT=%s" % os.path.abspath(os.path.join(
+                            os.path.dirname(__file__), "eco_check.tcl")),
+                            "RUN_LOG_NAME_STEM=%s_check_%s" % (vt_log, corner), "MCTF_CORNER=%s" % corner,
+                            "MCTF_ECO_ROUND=%dv" % round_number,
+                            "MCTF_ECO_CHECK_ODB=%s" % path(vt_stem + ".odb")], log)
+                        if not ok and os.path.exists(report):
+                            os.remove(report)
+                    stage.write_stamp(vt_done, key, key_text)
+            vt_checked = read_checks(vt_reports) if os.path.exists(path(vt_stem + ".odb")) else None
+            if vt_checked is None:
+                print("eco: the threshold-voltage step of round %d or its check FAILED (logs %s*); "
+                      "the round's database goes on" % (round_number, vt_log))
+                log.append("threshold-voltage step of round %d FAILED" % round_number)
+            else:
+                last_good = vt_stem
+                texts, results_lines = vt_checked
+                short = any(line == "result: below margin" for line in results_lines)
         if not short and round_number >= args.rounds:
             break
         if short and round_number >= args.max_rounds:
