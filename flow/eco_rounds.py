@@ -13,9 +13,10 @@ margins another round runs, up to M rounds; N rounds run in any case.
 
 When a round's check is short only on slew, or reads setup at SS under
 the ECO's setup margin, while hold and load keep theirs at every corner, a
-threshold-voltage step (eco_vt.tcl) swaps the drivers of the short pins and
-the cells of the short setup paths for their SLVT twins, which changes no
-wire, and writes 5_eco_Rv.odb; the check then reads it again
+threshold-voltage step (eco_vt.tcl, a session that chooses the swaps and
+one that applies them to the database alone) swaps the drivers of the short
+pins and the cells of the short setup paths for their SLVT twins, which
+changes no wire, and writes 5_eco_Rv.odb; the check then reads it again
 (5_eco_checkRv_CORNER.rpt). If that keeps every margin, no further round
 runs.
 
@@ -196,11 +197,13 @@ def main(argv=None):
                 for name in [vt_done, path(vt_stem + ".odb"), path(vt_stem + ".sdc")] + vt_reports:
                     if os.path.exists(name):
                         os.remove(name)
-                swapped = run(orfs + ["run", "RUN_SCRIPT=%s" % os.path.abspath(os.path.join(
-                    os.path.dirname(__file__), "eco_vt.tcl")), "RUN_LOG_NAME_STEM=%s" % vt_log,
+                swapped = all(run(orfs + ["run", "RUN_SCRIPT=%s" % os.path.abspath(os.path.join(
+                    os.path.dirname(__file__), "eco_vt.tcl")), "RUN_LOG_NAME_STEM=%s_%s" % (vt_log, vt_step),
+                    "MCTF_ECO_VT_STEP=%s" % vt_step,
                     "MCTF_ECO_IN=%s" % path(stem + ".odb"),
                     "MCTF_ECO_OUT=%s" % path(vt_stem + ".odb"),
                     "MCTF_ECO_VT_LIST=%s" % path(vt_stem + ".tsv")], log)
+                    for vt_step in ("choose", "apply"))
                 if swapped and os.path.exists(path(vt_stem + ".odb")):
                     shutil.copyfile(path(stem + ".sdc"), path(vt_stem + ".sdc"))
                     for corner, report in zip(CORNERS, vt_reports):

@@ -10,8 +10,45 @@
 # move alone (repair_timing -sequence vt_swap). Hold, which a faster cell can
 # only lower, is read again by the check that follows, at every corner.
 #
-# Reads MCTF_ECO_IN (the round's database), extracts its wiring as the
-# check does, and writes MCTF_ECO_OUT and MCTF_ECO_VT_LIST (the swaps).
+# Two sessions. MCTF_ECO_VT_STEP = choose reads MCTF_ECO_IN (the round's
+# database), extracts its wiring as the check does, chooses the swaps and
+# writes them to MCTF_ECO_VT_LIST. The resizer, with the global router's
+# state loaded as it needs, destroyed the wires of every net on the cells
+# that it swapped (12 nets open at sign-off in run 28's first trial), so
+# its database is not kept: MCTF_ECO_VT_STEP = apply reads MCTF_ECO_IN
+# again with no timer or router loaded, swaps the listed masters in the
+# database alone, checks that every net keeps its wire and writes
+# MCTF_ECO_OUT.
+
+if {$::env(MCTF_ECO_VT_STEP) eq "apply"} {
+  read_db $::env(MCTF_ECO_IN)
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set wired_before 0
+  foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr wired_before } }
+  set in [open $::env(MCTF_ECO_VT_LIST) r]
+  set count 0
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name before after
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco vt: no cell $name in [file tail $::env(MCTF_ECO_IN)]" }
+    if {[[$inst getMaster] getName] ne $before} { error "eco vt: $name is not $before" }
+    set master [$db findMaster $after]
+    if {$master eq "NULL"} { error "eco vt: no master $after" }
+    if {![$inst swapMaster $master]} { error "eco vt: $name could not take $after" }
+    incr count
+  }
+  close $in
+  set wired_after 0
+  foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr wired_after } }
+  if {$wired_after != $wired_before} {
+    error "eco vt: $wired_before nets had wires before the swaps and $wired_after after"
+  }
+  puts "eco vt: $count cells swapped to SLVT in the database, $wired_after nets keep their wires"
+  write_db $::env(MCTF_ECO_OUT)
+  exit 0
+}
 
 source $::env(SCRIPTS_DIR)/util.tcl
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
@@ -21,6 +58,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The round's wiring, extracted as its check extracts it
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(MCTF_ECO_VT_LIST)].spef
+write_spef $spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(MCTF_SDC)
 source $::env(MCTF_FLOW_DIR)/test_free.tcl
@@ -95,7 +135,7 @@ puts "eco vt: $misses endpoints below $setup_margin ps of setup slack, worst [fo
 if {$misses > 0} {
   # The resizer tells the global router of each change: without its state
   # loaded, replaceCell stopped the session (signal 11 in instItermsDirty).
-  # No wire changes, so the incremental global route is never ended.
+  # This session's database is not written (see above).
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_passes 200 \
@@ -120,5 +160,4 @@ foreach inst [$block getInsts] {
 }
 close $out
 if {[llength [dict keys $masters]] != [llength [$block getInsts]]} { error "eco vt: a cell was removed" }
-puts "eco vt: $count cells swapped to SLVT"
-write_db $::env(MCTF_ECO_OUT)
+puts "eco vt: $count cells to swap to SLVT"
