@@ -277,7 +277,12 @@ cycle at SS (0.63 V, 100 C), with hold checked at FF as well. Inside the
 block, run 24 leaves +13.0 ps of setup at SS and +3.8 ps of hold at FF, so a
 flat analysis at the top that differs from the block's own by more than a
 few picoseconds can show hold misses inside it; the top's hold analysis
-should include the block's internal paths. ``test_mode``
+should include the block's internal paths. A flat analysis with the
+block's parasitics beside the top's has read hold inside an ASAP7 block 4
+to 6 ps worse than the block alone, so the block's sign-off now asks for
+6 ps of hold at every corner; release 1.0 does not meet that at FF, and no
+later build has been signed off yet (run 27 reached +12.2 ps at FF but
+failed on slew and on setup at SS). ``test_mode``
 and ``scan_en`` are constants in each mode's constraints and have no budget,
 so the block's timing does not cover a change of either while the clocks
 run.

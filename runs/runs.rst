@@ -256,16 +256,25 @@ tree; area is the standard-cell area over the core.
      - 724,916 um of wire at detailed route
    * - 27
      - ``eeea578``, from a clean checkout (release 1.1 candidate)
-     - whole flow, ECO in three rounds (a second for a pin 0.6% over its slew limit at SS, a third for 6 pins 12.2% over after the second round's route); later stages in the record
-     - +16.5 (SS, ECO check after round 2)
+     - whole flow, ECO in three rounds (the second and third started by slew at SS alone), final stage, GDS, views, whole sign-off run, own checks; 6 h 47 min at 12 threads; no release run
+     - +9.9 (SS, sign-off; goal at least 10)
      - 0
-     - +11.7 (FF, ECO check after round 2)
+     - +12.2 (FF, sign-off)
      - 0
-     - 0 router violations (detailed route and ECO rounds 1 and 2)
-     - 809,034 um of wire after ECO round 2
+     - 0 router violations; slew 0.3209 ns at SS on one net (limit 0.32)
+     - 157,744 cells, 21,460.8 um2; ``SIGNOFF FAIL``, 26 passed (electrical, goals)
+   * - 28
+     - ``d2f9a90``, then ``5a46b10``: the ECO's threshold-voltage step by hand on run 27's third-round database
+     - threshold-voltage step, ECO check, final stage, GDS, sign-off run; first trial's sign-off found 12 nets open (the resizer's swaps had removed their wires), which ``5a46b10`` answers
+     - running
+     - running
+     - running
+     - running
+     - running
+     - running
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
-run 26 is ``26-incremental-eco.rst``, run 27 ``27-release-1.1.rst``),
+run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``),
 and ``release-1.0.rst`` for the release.

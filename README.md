@@ -8,20 +8,23 @@ One instance serves one encode pipe at 4Kp120 4:2:0 10-bit. It is a hard macro
 in ASAP7 at 1.0 GHz with seven SRAM macros, built with OpenROAD-flow-scripts and
 judged by the `signoff` command.
 
-**Release 1.0 is signed off; release 1.1 is being prepared.** Run 24,
+**Release 1.0 is signed off; release 1.1 is not.** Run 24,
 `make signoff` from a clean checkout of the release commit `473bbc0`, gave
 `SIGNOFF PASS mctf: 28 passed`, and the release run on its build (`make
 release`) gave `SIGNOFF PASS mctf: 29 passed` with the release bars and the
-record check. Since then main holds the changes for release 1.1 (see
-Status): the sign-off now asks for 6 ps of hold at every corner and 10 ps of
-setup at SS, the ECO aims its hold buffers higher, and the post-route stages
-keep their outputs and run once. No build of main has been signed off yet:
-the figures below are release 1.0's.
+record check. Main's sign-off now asks for 6 ps of hold at every corner and
+10 ps of setup at SS (see Status). Run 27, the clean build of the release
+1.1 candidate `eeea578`, met the hold goal (+12.2 ps at FF, release 1.0:
++3.8 ps) but gave `SIGNOFF FAIL`: one pin 0.3% over its slew limit at SS and
+setup at SS 0.13 ps under its 10 ps goal, both left by the ECO's third full
+reroute. Main since adds a threshold-voltage step to the ECO that mends
+such misses without a route (`5a46b10`); no clean build of main has run
+with it yet. The figures below are release 1.0's.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run 29 passed. Hold at FF +3.8 ps, under the 6 ps that main's sign-off now asks for |
-| 1.1 | candidate `eeea578` | 27 (`runs/27-release-1.1.rst`), under way | no verdict yet |
+| 1.1 | candidate `eeea578` | 27 (`runs/27-release-1.1.rst`) | `SIGNOFF FAIL`, 26 passed; failed electrical (slew 0.3209 ns at SS, limit 0.32) and goals (setup 9.9 ps at SS, at least 10). Hold +18.3 / +15.5 / +12.2 ps at SS / TT / FF. Not released |
 
 Release 1.0 stays buildable from its commit: `git checkout 473bbc0` and
 `make signoff` (which there ends with an error from its unit-size report,
@@ -109,7 +112,7 @@ cases are now locked beside the limits (`rtl/`, `tb/`, `tests/cases/`), so
 no later change touches them; items that may stay open are kept in
 `signoff/pending`.
 
-Release 1.1, on main and not yet built from a clean checkout:
+Release 1.1, on main (run 27 built `eeea578`, before the threshold-voltage step):
 
 * Sign-off goals: `hold_slack_ns` at least 0.006 (6 ps at every corner in
   both modes, for the top's flat analysis, which has read hold inside an
@@ -123,8 +126,19 @@ Release 1.1, on main and not yet built from a clean checkout:
   put in 6,567 hold buffers (run 24's first round: 510) and left hold at
   +19.0 ps SS, +7.7 ps FF and +16.0 ps TT and setup at +12.4 ps SS on its
   own check, with one pin 0.6% over its slew limit at SS, which starts a
-  second round. Cells, area and power against run 24 come with the release
-  1.1 run.
+  second round. Run 27 (clean, `eeea578`): three rounds, 7,129 hold
+  buffers (run 24: 652), hold +12.2 ps at FF, 157,744 cells (151,240),
+  21,460.8 um2 (+2.3%), 809,365 um of wire (+7.9%), 125.2 mW (124.3); its
+  record has the table against run 24.
+* ECO threshold-voltage step (`flow/eco_vt.tcl`, `d2f9a90` and `5a46b10`):
+  after a round whose check is short only on slew, or reads setup at SS
+  under 15 ps, with hold and load kept everywhere, the drivers of the short
+  pins and the cells of the short setup paths are swapped for their SLVT
+  twins, which in this library differ only in implant layers, so no wire
+  changes; the check then runs again and no further round is needed when it
+  keeps every margin. One session chooses the swaps and another applies
+  them to the database alone, since the resizer's own swaps destroyed the
+  wires of the swapped cells' nets (run 28's first trial).
 * Stages that keep their outputs: the ECO writes a database of its own
   (`5_eco.odb`), the final stage reads it and `5_route.odb` stays as the
   detailed route wrote it; `eco`, `final` and `gds` run once for the content
@@ -168,16 +182,18 @@ Closed:
 
 Open:
 
-* Release 1.1: run 27, a clean `make signoff NUM_CORES=12
-  SIGNOFF_ARGS=--record` of `eeea578`, is under way
-  (`runs/27-release-1.1.rst`): its ECO's first two rounds left hold at
-  +19.4 ps SS, +11.7 ps FF and +16.1 ps TT and setup at +16.5 ps SS on the
-  ECO's own check, but slew at SS went from 0.6% over its limit on one pin
-  after round 1 to 12.2% over on six pins after round 2, each round's full
-  reroute changing the wiring that the slew buffers were chosen on; a third
-  and last round runs. Its verdict, `make release`, the record against run
-  24 and the integration notes from it are still to come. Until then no
-  build meets main's new hold goal (release 1.0: +3.8 ps at FF).
+* Release 1.1: run 27, the clean `make signoff NUM_CORES=12
+  SIGNOFF_ARGS=--record` of `eeea578` (`runs/27-release-1.1.rst`), gave
+  `SIGNOFF FAIL`: slew 0.3209 ns at SS on one net (limit 0.32), the output
+  of the scan flop `u_engine_b.u_bank_even.held_rd[1]` (`SDFHx1`, the only
+  size), and setup at SS +9.9 ps (goal at least 10 ps). Each of its three
+  ECO rounds rebuilt every signal net, and slew and setup moved with each
+  new wiring while hold stayed above 6 ps. The threshold-voltage step on
+  main answers both without a route (run 28, a trial by hand on run 27's
+  third-round database, is under way), but a clean `make signoff` of
+  main with it, then `make release`, the integration notes from that run and
+  the README's targets from it are still to come. `runs/signoff.csv` keeps
+  release 1.0's figures (run 24) until a build of main is signed off.
 * An ECO that routes only what it changed: three attempts did not serve
   (`runs/26-incremental-eco.rst`). Run 15 destroyed the wires of the nets on
   the pins that stopped the router (DRT-1231) and tried again, and found a
@@ -186,13 +202,22 @@ Open:
   flops that the ECO had not touched, after 43 min and at the full route's
   memory (47 GB). Its second trial, keeping the first route's pin access and
   giving each changed cell a placed twin's, found no twin for 287 of 1,960
-  changed cells. The full reroute stays, with the higher hold aim.
+  changed cells. The full reroute stays, with the higher hold aim. Not yet
+  tried: routing the changed nets in a session read from the DEF with every
+  other net made special (its wires as special wires, so the router keeps
+  them and computes no access for them) and splicing the result back; it
+  needs a routed database and the machine's memory to itself.
 
 Known weaknesses, not sign-off items:
 
-* The ECO rebuilds the wiring of every signal net in each round (about 80
-  min a round), so its buffers are chosen on wiring that its own route then
-  changes; the higher aim pays for that in hold buffers.
+* The ECO rebuilds the wiring of every signal net in each round (57 to 66
+  min of detailed route a round in run 27), so its buffers are chosen on
+  wiring that its own route then changes; the higher aim pays for that in
+  hold buffers (7,129 in run 27, 6,567 of them in the first round), and
+  slew and setup at SS move with each new wiring (run 27: slew from 0.6%
+  to 12.2% over and back to 0.3% over, setup +12.4, +16.5, +9.9 ps).
+* The threshold-voltage step's swaps are chosen on the ECO's own
+  extraction; only a clean run of main will show them under the sign-off's.
 * Release 1.0's hold at FF has 3.8 ps left inside the block (run 24), under
   the 6 ps that main's sign-off now asks for.
 * Pictures 2, 4, 5, 7 and 10 tiles wide cannot meet 42.67 cycles a predict
