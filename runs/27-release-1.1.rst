@@ -220,5 +220,27 @@ result; no ECO round ran again):
 * Second trial (``5a46b10``): the same 4 swaps, 157,575 nets with wires
   before and after.
 
-The second trial's ECO check, final stage, GDS and sign-off run were running
-when this part of the record was written; their results follow when they end.
+  Its ECO check: SS hold +18.3 ps, setup +15.0 ps, slew 12.2% and load
+  14.2% under their limits; FF hold +12.2 ps, setup +215.9 ps; TT hold
+  +15.5 ps, setup +148.8 ps; margins kept at every corner.
+* Its sign-off run (``signoff run signoff/mctf.toml``, from 16:31 UTC) had
+  not ended when this record was written (17:15 UTC): every check that had
+  reported passed (lock, size, structure, placement, design, bench, grid,
+  coverage, mutants, crossings, equiv, lvs with no open net, gatesim,
+  macros, electrical 13 of 13, parasitics, slack, corners, power, drc, ir,
+  rtl, exceptions, clocks, constrained, sdc), and its routing check was
+  still running, so it has no verdict. It is not clean evidence either way:
+  the first trial's sign-off was still running in the same output folder
+  for its first four minutes (the second trial was started over it), which
+  mixed the two runs' lines in one log and left the first run's report in
+  the folder. The first trial's own verdict, ``SIGNOFF FAIL`` with the 12
+  open nets, is that report.
+
+What a release of main needs next: a clean ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` of ``5a46b10`` or later, in which the
+threshold-voltage step should follow round 1 (about 1 h 20 min of ECO
+instead of 3 h 49 min), then ``make release``. The release run compares the
+build with ``runs/signoff.csv``, which holds run 24's figures: cell area and
+wire of run 27 lie outside its tolerances (21,461 against 20,986 um2 within
+420; 809,160 against 749,760 um within 15,000), so the csv must be the one
+that the release build's ``--record`` writes.

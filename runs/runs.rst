@@ -266,12 +266,12 @@ tree; area is the standard-cell area over the core.
    * - 28
      - ``d2f9a90``, then ``5a46b10``: the ECO's threshold-voltage step by hand on run 27's third-round database
      - threshold-voltage step, ECO check, final stage, GDS, sign-off run; first trial's sign-off found 12 nets open (the resizer's swaps had removed their wires), which ``5a46b10`` answers
-     - running
-     - running
-     - running
-     - running
-     - running
-     - running
+     - +15.0 (SS, ECO check after the step)
+     - 0
+     - +12.2 (FF, ECO check)
+     - 0
+     - second trial: no open net at LVS, electrical 13 of 13, goals met so far; its sign-off had no verdict at the end of the session (routing check still running, folder shared with the first trial's run for 4 min)
+     - 157,744 cells, 4 of them swapped to SLVT
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;

@@ -190,7 +190,8 @@ Open:
   ECO rounds rebuilt every signal net, and slew and setup moved with each
   new wiring while hold stayed above 6 ps. The threshold-voltage step on
   main answers both without a route (run 28, a trial by hand on run 27's
-  third-round database, is under way), but a clean `make signoff` of
+  third-round database: 4 cells swapped, ECO check margins kept at every
+  corner, every sign-off check that had reported passed, no verdict), but a clean `make signoff` of
   main with it, then `make release`, the integration notes from that run and
   the README's targets from it are still to come. `runs/signoff.csv` keeps
   release 1.0's figures (run 24) until a build of main is signed off.
