@@ -241,6 +241,6 @@ SIGNOFF_ARGS=--record`` of ``5a46b10`` or later, in which the
 threshold-voltage step should follow round 1 (about 1 h 20 min of ECO
 instead of 3 h 49 min), then ``make release``. The release run compares the
 build with ``runs/signoff.csv``, which holds run 24's figures: cell area and
-wire of run 27 lie outside its tolerances (21,461 against 20,986 um2 within
+wire of run 28's trial lie outside its tolerances (21,461 against 20,986 um2 within
 420; 809,160 against 749,760 um within 15,000), so the csv must be the one
 that the release build's ``--record`` writes.
