@@ -8,11 +8,13 @@ vectors from the frame-store DMA and gives its results to the coding pipe. Its
 function, ports and registers are given in *Interface of the temporal
 prefilter*, and its design in *Specification of the temporal prefilter*.
 
-Every figure below names the run that measured it. Run 24 is the release run:
-``make signoff`` from a clean checkout of the release commit, whose final
-database the hand-off views come from (see the README for its verdict and
-``runs/release-1.0.rst`` for the release). Figures of an earlier run are named
-as such where run 24 has none of its own.
+Every figure below names the run that measured it. Run 29 is the run of
+release 1.1: ``make signoff`` from a clean checkout of the release commit,
+whose final database the hand-off views come from (see the README for its
+verdict and ``runs/release-1.1.rst`` for the release). Figures of an earlier
+run are named as such where run 29 has none of its own. Release 1.0 (run 24,
+``runs/release-1.0.rst``) has the same RTL, constraints, outline, pins and
+grid; its ECO left +3.8 ps of hold at FF, where release 1.1 leaves +7.7 ps.
 
 Outline and pins
 ----------------
@@ -25,7 +27,7 @@ left corner.
 
 Data flows from west to east, from the frame-store DMA to the coding pipe.
 Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
-(every second track), as the LEF of run 24 places them.
+(every second track), as the LEF of run 29 places them.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
      - ports
      - pins
      - layer
-     - span along the edge (run 24)
+     - span along the edge (run 29)
    * - west
      - window stream (``win_valid``, ``win_data[511:0]``, ``win_ready``) and
        target stream (``tgt_valid``, ``tgt_data[127:0]``, ``tgt_ready``)
@@ -75,7 +77,7 @@ The block's grid has M1 and M2 rails along the cell rows, M5 straps and
 horizontal M6 straps. The M6 straps are laid directly under the places where
 the top's M8 straps must run, and short minimum-width M7 stubs join each M6
 strap to the M8 strap above. The stubs are the block's ``VDD`` and ``VSS``
-pins, 2,450 for each net in run 24 (98 stub columns on 25 straps).
+pins, 2,450 for each net in run 29 (98 stub columns on 25 straps).
 
 The top must run horizontal M8 straps of both nets over the whole width of the
 block at the positions below, and connect them to every stub with a V7 via.
@@ -113,7 +115,7 @@ Every third M7 track over the whole outline belongs to the top's pipe-to-pipe
 buses. The block puts no wire, via or stub on those tracks, and the LEF leaves
 them open while it blocks the rest of M7. M7 tracks lie on a 0.064 um pitch
 from x = 0.016 um, so the reserved tracks are at x = 0.016 + 0.192 n um,
-n = 0 to 1023 (1,024 tracks, all open in the LEF of run 24). The top must place
+n = 0 to 1023 (1,024 tracks, all open in the LEF of run 29). The top must place
 the block so that its bus tracks fall on those positions, which puts the
 block's x position on a 0.192 um grid. Only a minimum-width (0.032 um) wire fits
 on the two free tracks between reserved ones, which is why the block has no M7
@@ -133,9 +135,9 @@ their stated power.
    :header-rows: 1
 
    * - rail
-     - block's drop (run 24)
-     - left for the top (run 24)
-     - worst point in the block (run 24)
+     - block's drop (run 29)
+     - left for the top (run 29)
+     - worst point in the block (run 29)
    * - ``VDD``
      - 1.19% (8.35 mV)
      - 1.81% (12.65 mV)
@@ -157,12 +159,12 @@ so the top needs no phase or frequency relationship between them. In scan
 shift both run at 100 MHz.
 
 Each clock has one tree from its port. The insertion delay below runs from the
-port to the clock pins of the registers, with extracted parasitics, in run 24.
+port to the clock pins of the registers, with extracted parasitics, in run 29.
 The columns for all registers come from the project's clock report
 (``make clock-report`` on the final database and the flow's parasitics); the
 port-register columns are the sign-off's ``clocks`` check, which extracts the
 layout itself and puts the earliest port register about 25 ps earlier at SS
-than the clock report does (395.1 against 420.3 ps for
+than the clock report does (394.4 against 419.7 ps for
 ``u_sequencer.tile_done_q``).
 
 .. list-table::
@@ -174,32 +176,32 @@ than the clock report does (395.1 against 420.3 ps for
      - port registers, mean
      - port-register skew
    * - ``clk``, SS
-     - 420.3 to 540.2 ps (476.4 ps)
-     - 119.9 ps
+     - 419.5 to 540.1 ps (476.4 ps)
+     - 120.5 ps
      - 441.9 ps (1,511 registers)
-     - 46.8 ps (limit 50 ps)
+     - 47.5 ps (limit 50 ps)
    * - ``clk``, FF
-     - 266.8 to 341.1 ps (297.0 ps)
-     - 74.3 ps
-     - 276.6 ps
-     - 25.8 ps (limit 50 ps)
+     - 266.4 to 341.3 ps (297.1 ps)
+     - 74.8 ps
+     - 276.7 ps
+     - 26.3 ps (limit 50 ps)
    * - ``cfg_clk``, SS
-     - 71.1 to 73.3 ps (72.4 ps)
-     - 2.2 ps
+     - 71.1 to 74.0 ps (72.3 ps)
+     - 2.9 ps
      - 67.0 ps (53 registers)
-     - 1.1 ps (limit 200 ps)
+     - 1.5 ps (limit 200 ps)
    * - ``cfg_clk``, FF
-     - 42.4 to 44.7 ps (43.8 ps)
-     - 2.4 ps
+     - 42.4 to 45.7 ps (43.8 ps)
+     - 3.3 ps
      - 40.7 ps
-     - 1.3 ps (limit 200 ps)
+     - 1.6 ps (limit 200 ps)
 
 The Liberty views carry the clock port's load and its insertion delay to the
 port registers as clock-tree-path arcs (``make view-figures`` lists them). At
-SS, ``clk`` presents 2.27 fF and its arcs run from 381.1 ps (minimum, rising)
-to 550.7 ps (maximum, falling), at TT 2.36 fF and 292.6 to 412.0 ps, and at FF
-2.51 fF and 243.4 to 336.8 ps; ``cfg_clk`` presents 3.91 fF with arcs of 50.9
-to 62.9 ps at SS and 4.37 fF with 32.8 to 37.3 ps at FF (run 24). The views were written from
+SS, ``clk`` presents 2.03 fF and its arcs run from 381.0 ps (minimum, rising)
+to 551.3 ps (maximum, falling), at TT 2.13 fF and 292.5 to 412.5 ps, and at FF
+2.28 fF and 243.3 to 337.3 ps; ``cfg_clk`` presents 3.90 fF with arcs of 50.9
+to 63.7 ps at SS and 4.36 fF with 32.8 to 38.2 ps at FF (run 29). The views were written from
 the final constraints with propagated clocks and without
 ``set_driving_cell``, so they take the clock at the port as an ideal edge, and
 their setup and hold values at the data ports are single numbers that do not
@@ -274,15 +276,16 @@ is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
 
 The top's own paths to and from these ports must close in the rest of the
 cycle at SS (0.63 V, 100 C), with hold checked at FF as well. Inside the
-block, run 24 leaves +13.0 ps of setup at SS and +3.8 ps of hold at FF, so a
-flat analysis at the top that differs from the block's own by more than a
-few picoseconds can show hold misses inside it; the top's hold analysis
-should include the block's internal paths. A flat analysis with the
-block's parasitics beside the top's has read hold inside an ASAP7 block 4
-to 6 ps worse than the block alone, so the block's sign-off now asks for
-6 ps of hold at every corner; release 1.0 does not meet that at FF, and no
-later build has been signed off yet (run 27 reached +12.2 ps at FF but
-failed on slew and on setup at SS). ``test_mode``
+block, run 29 (release 1.1) leaves +16.8 ps of setup at SS and +7.7 ps of
+hold at FF (+19.0 ps at SS, +16.0 ps at TT, the same in ``func`` and
+``shift``), so a flat analysis at the top that differs from the block's own
+by more than a few picoseconds can show hold misses inside it; the top's
+hold analysis should include the block's internal paths. A flat analysis
+with the block's parasitics beside the top's has read hold inside an ASAP7
+block 4 to 6 ps worse than the block alone, so the block's sign-off asks
+for 6 ps of hold at every corner, which release 1.1 meets with 1.7 ps to
+spare at FF; release 1.0 (run 24: +13.0 ps of setup at SS, +3.8 ps of hold
+at FF) does not. ``test_mode``
 and ``scan_en`` are constants in each mode's constraints and have no budget,
 so the block's timing does not cover a change of either while the clocks
 run.
@@ -306,16 +309,16 @@ Scan
 
 The block has 64 scan chains, each within one clock domain. Chains 0 to 62
 shift on ``clk`` and chain 63, the register port's flops, on ``cfg_clk``. In
-run 24, 47 chains hold 332 flops, 16 hold 331 and chain 63 holds 54 (20,954
+run 29, 47 chains hold 332 flops, 16 hold 331 and chain 63 holds 54 (20,954
 flops in all). The four
 reset synchronizer flops are not on a chain.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
 at 1, and runs both clocks at 100 MHz. ``test_mode`` opens every clock gate.
 Chain ``n`` goes from ``scan_in[n]`` to ``scan_out[n]``, and a full load takes
-332 shifts (run 24). The chains are in the netlist, and no ATPG patterns or test
+332 shifts (run 29). The chains are in the netlist, and no ATPG patterns or test
 protocol file are delivered. A shift simulation through every chain of the
-final netlist passed on 64 of 64 chains (run 24).
+final netlist passed on 64 of 64 chains (run 29).
 
 Frame-store DMA
 ---------------
@@ -379,7 +382,7 @@ Latency is counted as in *Interface of the temporal prefilter* (section
 Operation), from the transfer of a target beat to the result beat that holds
 its last sample, with ``res_ready`` high. The guaranteed latency is 14 cycles,
 the specification's limit, whatever the gaps in the target, window and vector
-streams. The measured latency is 8 cycles (run 24).
+streams. The measured latency is 8 cycles (run 29).
 
 With every stream valid and ``res_ready`` high, the block's tile times are
 held to the limits below. At 24 window beats a tile, a predict pass at
@@ -394,19 +397,19 @@ the rate that the DMA must sustain to keep the block busy.
      - measured
    * - predict tile time, after the first tile
      - 42.67 cycles
-     - 42.67 (``workload``, run 24)
+     - 42.67 (``workload``, run 29)
    * - predict tile time at three-word window offsets (``offsets`` run)
      - 42.67 cycles
-     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 24)
+     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 29)
    * - update tile time, averaged over the pass
      - 64 cycles
-     - 50.50 (``workload``, run 24)
+     - 50.50 (``workload``, run 29)
    * - update tile time on the testbench's motion fields
      - 64 cycles
-     - 51.51 (run 24)
+     - 51.51 (run 29)
    * - longest single tile, tile row starts included
      - none
-     - 65 (run 24)
+     - 65 (run 29)
 
 At the worst footprint offsets, every row three words, the window banks leave
 room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
@@ -435,26 +438,26 @@ in every run, and these are estimates.
      - clock
      - SRAMs (estimate)
    * - ``workload`` (full load)
-     - 108.93 mW (run 24)
-     - 25.33 mW (run 24)
-     - 20.23 mW (run 24)
-     - 34.36 mW (run 24)
+     - 109.75 mW (run 29)
+     - 25.33 mW (run 29)
+     - 21.03 mW (run 29)
+     - 34.39 mW (run 29)
      - 29.0 mW
    * - ``idle``
-     - 33.10 mW (run 24)
-     - 0.40 mW (run 24)
-     - 0.21 mW (run 24)
-     - 3.50 mW (run 24)
+     - 33.12 mW (run 29)
+     - 0.40 mW (run 29)
+     - 0.21 mW (run 29)
+     - 3.51 mW (run 29)
      - 29.0 mW
    * - ``haar``
-     - 78.35 mW (run 24)
-     - 16.00 mW (run 24)
-     - 10.09 mW (run 24)
-     - 23.25 mW (run 24)
+     - 78.77 mW (run 29)
+     - 16.00 mW (run 29)
+     - 10.49 mW (run 29)
+     - 23.27 mW (run 29)
      - 29.0 mW
 
-The standard-cell totals are 79.93, 4.10 and 49.35 mW (run 24), so idle and
-Haar take 5.13% and 61.74% of full load, within the specification's 15% and
+The standard-cell totals are 80.75, 4.12 and 49.77 mW (run 29), so idle and
+Haar take 5.10% and 61.63% of full load, within the specification's 15% and
 75%. Each run is taken whole, reset included, and the activity is that of a
 zero-delay simulation, so glitches are not counted. The hand-off views hold
 each run's report and the SAIF file that it came from.
@@ -508,7 +511,7 @@ The seven SRAMs (four ``fakeram_256x128`` window banks, two
 ``fakeram7_256x32`` map macros and one ``fakeram7_64x28`` vector store) are
 the ASAP7 platform's example memories. They come as a LEF abstract, one
 typical Liberty view and a behavioural model, with no layout and no transistor
-netlist, and their cells in the GDS of run 24 are empty. Several figures rest
+netlist, and their cells in the GDS of run 29 are empty. Several figures rest
 on those views.
 
 .. list-table::
@@ -530,7 +533,7 @@ on those views.
    * - DRC and LVS
      - the abstracts' pin and blockage shapes, so nothing inside an SRAM
        outline is checked
-   * - macro area (6,407.9 um2, run 24)
+   * - macro area (6,407.9 um2, run 29)
      - the abstracts' outlines
 
 Not provided

@@ -720,7 +720,7 @@ The statement of work estimates about 50,000 cells, and the plan expected
 about 40,000 at six lanes. The first synthesis gave about three and a half
 times that (run 01), and the window stream change of run 22 added about
 8,000 more (the edge replication and the footprint clamp in the engines). The
-table below, from run 24's final netlist (``make unit-sizes``), shows where
+table below, from run 29's final netlist (``make unit-sizes``), shows where
 the cells are. The difference is in the buffering of the data flow rather than
 in the arithmetic. The two operand engines hold more than half of all cells:
 each has about 5,800 flops in its per-bank read and returned-word queues, its
@@ -729,10 +729,11 @@ and each flop with a load enable also costs a mux. The mapper keeps the 15
 candidates of each side in flops and sorts them, about 3,500 flops. The
 lifting path proper is small, about 500 cells a lane, and the lifting side's
 gearboxes and target and operand queues take the rest of ``u_lift``. The flow
-adds about 21,000 cells of clock tree, port, hold and repair buffers (run 24),
-of which 10,804 are hold buffers.
+adds about 27,000 cells of clock tree, port, hold and repair buffers (run 29,
+release 1.1), of which 16,719 are hold buffers (10,804 in run 24, release
+1.0, whose ECO aimed hold at 6 ps rather than 14 ps).
 
-.. Table written by scripts/unit_sizes.py (make unit-sizes) from run 24's 6_final.v and 6_final.def.
+.. Table written by scripts/unit_sizes.py (make unit-sizes) from run 29's 6_final.v and 6_final.def.
 
 .. list-table::
    :header-rows: 1
@@ -747,37 +748,37 @@ of which 10,804 are hold buffers.
      - 4,545
      - 702
      - 621.6
-     - 3.0%
+     - 2.9%
      - 
    * - window loader B (u_loader_b)
      - 4,739
      - 702
      - 630.8
-     - 3.0%
+     - 2.9%
      - 
    * - operand engine A (u_engine_a)
      - 39,433
      - 5,775
      - 5,379.9
-     - 25.6%
+     - 25.1%
      - 2 (2,809.0)
    * - operand engine B (u_engine_b)
      - 39,479
      - 5,775
-     - 5,375.3
-     - 25.6%
+     - 5,375.2
+     - 25.1%
      - 2 (2,809.0)
    * - mapper (u_mapper)
      - 18,801
      - 3,472
      - 2,798.0
-     - 13.3%
+     - 13.1%
      - 3 (790.0)
    * - lifting side, outside the lanes (u_lift)
      - 14,592
      - 2,932
      - 2,206.6
-     - 10.5%
+     - 10.3%
      - 
    * - lifting lane 0 (u_lift.g_lane[0])
      - 472
@@ -837,13 +838,13 @@ of which 10,804 are hold buffers.
      - 754
      - 71
      - 95.8
-     - 0.5%
+     - 0.4%
      - 
    * - clock gates and their copies (u_gate_*)
      - 200
      - 0
      - 52.5
-     - 0.3%
+     - 0.2%
      - 
    * - reset synchronizers (u_core_reset, u_cfg_reset)
      - 15
@@ -861,7 +862,7 @@ of which 10,804 are hold buffers.
      - 4,108
      - 0
      - 1,121.4
-     - 5.3%
+     - 5.2%
      - 
    * - port buffers
      - 778
@@ -870,16 +871,16 @@ of which 10,804 are hold buffers.
      - 0.3%
      - 
    * - hold buffers
-     - 10,804
+     - 16,719
      - 0
-     - 787.6
-     - 3.8%
+     - 1,218.8
+     - 5.7%
      - 
    * - timing and slew repair cells
-     - 5,276
+     - 5,228
      - 0
-     - 687.0
-     - 3.3%
+     - 681.2
+     - 3.2%
      - 
    * - tie-cell copies
      - 5
@@ -888,14 +889,14 @@ of which 10,804 are hold buffers.
      - 0.0%
      - 
    * - total
-     - 151,240
+     - 157,107
      - 20,958
-     - 20,985.7
+     - 21,411.0
      - 100.0%
      - 7 (6,407.9)
 
-The table leaves out the physical-only cells: 101,381 decap cells
-(20,250.0 um2), 89,096 fill cells (1,855.4 um2) and 6,772 tap cells
+The table leaves out the physical-only cells: 100,467 decap cells
+(19,722.8 um2), 94,698 fill cells (1,957.3 um2) and 6,772 tap cells
 (197.5 um2). Synthesis cells carry no unit in their names, so the script
 gives each the unit that most of its inputs come from (106,219 cells), or the
 one it feeds when its inputs are tied between units (2,756). This is a

@@ -244,3 +244,6 @@ build with ``runs/signoff.csv``, which holds run 24's figures: cell area and
 wire of run 28's trial lie outside its tolerances (21,461 against 20,986 um2 within
 420; 809,160 against 749,760 um within 15,000), so the csv must be the one
 that the release build's ``--record`` writes.
+
+Run 29 (``29-release-1.1.rst``) is that run, on ``276d036``: one ECO round
+and the threshold-voltage step, ``SIGNOFF PASS``.

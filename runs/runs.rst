@@ -272,9 +272,19 @@ tree; area is the standard-cell area over the core.
      - 0
      - second trial: no open net at LVS, electrical 13 of 13, goals met so far; its sign-off had no verdict at the end of the session (routing check still running, folder shared with the first trial's run for 4 min)
      - 157,744 cells, 4 of them swapped to SLVT
+   * - 29
+     - ``276d036``, from a clean checkout (release 1.1)
+     - whole flow, ECO in one round and its threshold-voltage step (2 cells swapped to SLVT after the round's check was short on one pin's slew at SS), final stage, GDS once, views, whole sign-off run, own checks, release run; 4 h 42 min at 12 threads
+     - +16.8 (SS, sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 157,107 cells, 21,411.0 um2; ``SIGNOFF PASS``, 28 passed
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
-run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``),
-and ``release-1.0.rst`` for the release.
+run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
+run 29 ``29-release-1.1.rst``), and ``release-1.0.rst`` and
+``release-1.1.rst`` for the releases.

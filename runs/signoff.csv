@@ -27,16 +27,16 @@ mctf,bench_offsets_late_cycles,0
 mctf,bench_offsets_predict_tile_cycles,42.67
 mctf,bench_predict_tile_cycles,42.67
 mctf,bench_update_tile_cycles,50.5
-mctf,cell_area_um2,20985.7
+mctf,cell_area_um2,21411
 mctf,core_area_um2,52127.1
 mctf,die_area_um2,54147.5
 mctf,excepted_endpoints,227
 mctf,exceptions,17
-mctf,hold_slack_ns,0.003809
+mctf,hold_slack_ns,0.007717
 mctf,max_delays_ns,1
 mctf,period_ns,1
-mctf,power_mw,124.329
-mctf,setup_slack_ns,0.012979
+mctf,power_mw,125.17
+mctf,setup_slack_ns,0.016842
 mctf,synth_cells,143006
 mctf,timed_endpoints,86006
-mctf,wire_length_um,749764
+mctf,wire_length_um,805128
