@@ -16,8 +16,8 @@ Up to the ECO's first check the run repeated run 27 figure for figure
 wire after the detailed route, the same ECO buffers and check figures), as
 runs at a fixed thread count do. The threshold-voltage step after round 1
 chose the same two swaps as a trial of it on run 27's first-round database,
-made by hand in a separate build folder while this run's ECO routed
-(18:45 to 20:00 UTC; the same check figures).
+made by hand in a separate build folder at 3 threads while this run's ECO
+sized its round (19:41 to 19:51 UTC; the same check figures).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,8 @@ made by hand in a separate build folder while this run's ECO routed
    * - final stage and GDS
      - 21:19 to 21:27 UTC, one GDS merge
    * - sign-off run, views and own checks
-     - 21:27 to 22:21 UTC (the routing check, the last, took 54 min)
+     - 21:27 to 22:21 UTC (the routing check ended last, 54 min after the
+       start)
 
 The ECO took 98.7 min in all: one round of 84.3 min (setup session 3.1
 min, hold session with its route 81.2 min) and its check 5.1 min, then the
@@ -103,15 +104,15 @@ wrote no ``5_eco.failed`` and every own check passed. ``--record`` wrote
   in 13 rules that stock blocks also break, not judged).
 * Also passed: bench 16 of 16 with the same cycle figures as runs 24 and 27,
   coverage (99.58% of lines, 99.29% of branches), mutants (100%, 80% of
-  control, the same four control survivors), equivalence, the RTL proof
+  control; the four control survivors are listed in the README), equivalence, the RTL proof
   (32 of 64,261 compare points on random cycles), gate-level simulation 24
   of 24, power (125.2 mW, ``workload`` at TT), exceptions, constrained, sdc.
 
 ``make release`` on the same build (22:22 to 23:18 UTC): ``SIGNOFF PASS
 mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults``, with the release bars and the record check (43 of 43 figures
-against the ``runs/signoff.csv`` that this run wrote); its figures equal
-the sign-off run's. The release is told in ``release-1.1.rst``.
+against the ``runs/signoff.csv`` that this run wrote); every figure but
+the RTL simulation's time equals the sign-off run's. The release is told in ``release-1.1.rst``.
 
 Own checks on the final database: floorplan 0 failures, gated flops 98.99%
 (20,746 of 20,958), SLVT 0.47% (733 of 157,107), scan flush 64 of 64
