@@ -5,7 +5,13 @@ PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 WORK_HOME ?= build/flow
 
-RESULTS := $(WORK_HOME)/results/asap7/mctf/base
+# The base flow always builds release 1.1's database in results/.../base.
+# VARIANT names the database that the views, the sign-off and the project's
+# own checks read: base, or eco1 for the ECO on it (eco/eco1.mk).
+VARIANT ?= base
+BASE_RESULTS := $(WORK_HOME)/results/asap7/mctf/base
+RESULTS := $(WORK_HOME)/results/asap7/mctf/$(VARIANT)
+VIEWS := $(WORK_HOME)/views$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
 # The platform sets DONT_USE_CELLS itself, so our list must come from the
 # command line. DFFHQx4 has no scan twin, and RVT cells are loaded only for
@@ -17,8 +23,9 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(WORK_HOME)) \
 	NUM_CORES=$(NUM_CORES)
+ORFS_VARIANT = $(ORFS) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean \
+.PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean signoff-base \
 	cases check-cases bench verify ci signoff check-cells clock-report four-state four-state-self-test scan-flush power-ratios layout-picture
 
 synth:
@@ -45,11 +52,11 @@ route: grt
 # stage runs again only when the content of its inputs changes.
 ECO_ROUNDS ?= 1
 ECO_MAX_ROUNDS ?= 3
-ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco_rounds.py flow/eco_hold.tcl flow/eco_access.py \
+ECO_INPUTS = $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc flow/eco_rounds.py flow/eco_hold.tcl flow/eco_access.py \
 	flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/clock_gates.tcl flow/test_free.tcl flow/config.mk \
 	constraints/func.sdc
 eco: route
-	$(PYTHON_EXE) flow/eco_rounds.py --results $(RESULTS) --rounds $(ECO_ROUNDS) --max-rounds $(ECO_MAX_ROUNDS) \
+	$(PYTHON_EXE) flow/eco_rounds.py --results $(BASE_RESULTS) --rounds $(ECO_ROUNDS) --max-rounds $(ECO_MAX_ROUNDS) \
 	  $(foreach file,$(ECO_INPUTS),--input $(file)) -- $(ORFS) DONT_USE_CELLS='$(DONT_USE)'
 
 # The final stage on the ECO's database: the flow's fill step only copies
@@ -61,11 +68,11 @@ eco: route
 # every call (three merges in one make signoff of 439794f).
 STAGE = $(PYTHON_EXE) scripts/stage.py
 final: eco
-	$(STAGE) --name final --stamp $(RESULTS)/6_final.stamp \
-	  --input $(RESULTS)/5_eco.odb --input $(RESULTS)/5_eco.sdc --input flow/final_names.tcl \
+	$(STAGE) --name final --stamp $(BASE_RESULTS)/6_final.stamp \
+	  --input $(BASE_RESULTS)/5_eco.odb --input $(BASE_RESULTS)/5_eco.sdc --input flow/final_names.tcl \
 	  --input flow/config.mk --value "$(DONT_USE)" \
-	  --output $(RESULTS)/6_final.odb --output $(RESULTS)/6_final.def --output $(RESULTS)/6_final.v \
-	  --output $(RESULTS)/6_final.spef --output $(RESULTS)/6_final.sdc -- \
+	  --output $(BASE_RESULTS)/6_final.odb --output $(BASE_RESULTS)/6_final.def --output $(BASE_RESULTS)/6_final.v \
+	  --output $(BASE_RESULTS)/6_final.spef --output $(BASE_RESULTS)/6_final.sdc -- \
 	  $(MAKE) --no-print-directory final-steps
 
 .PHONY: final-steps
@@ -73,12 +80,12 @@ final-steps:
 	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_eco.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_eco.sdc $(RESULTS)/6_final.sdc
-	$(ORFS) do-6_report DONT_USE_CELLS='$(DONT_USE)'
+	$(ORFS_VARIANT) do-6_report DONT_USE_CELLS='$(DONT_USE)'
 
 gds: final
-	$(STAGE) --name gds --stamp $(RESULTS)/6_final_gds.stamp \
-	  --input $(RESULTS)/6_final.def --input flow/config.mk \
-	  --output $(RESULTS)/6_final.gds -- \
+	$(STAGE) --name gds --stamp $(BASE_RESULTS)/6_final_gds.stamp \
+	  --input $(BASE_RESULTS)/6_final.def --input flow/config.mk \
+	  --output $(BASE_RESULTS)/6_final.gds -- \
 	  $(ORFS) do-gds DONT_USE_CELLS='$(DONT_USE)'
 
 # One session a corner, so that the fast view never carries the slow corner's
@@ -87,31 +94,31 @@ gds: final
 # the clock port. The views' stage (6_views) links the final database and
 # parasitics. The LEF comes from our own script, which keeps the reserved M7
 # tracks open.
-views: gds
-	mkdir -p $(WORK_HOME)/views
+views: $(if $(filter base,$(VARIANT)),gds,eco1-gds)
+	mkdir -p $(VIEWS)
 	ln -sf 6_final.odb $(RESULTS)/6_views.odb
 	ln -sf 6_final.spef $(RESULTS)/6_views.spef
 	grep -v '^set_driving_cell ' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
 	! grep -q driving_cell $(RESULTS)/6_views.sdc
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow DONT_USE_CELLS='$(DONT_USE)'
-	cp $(RESULTS)/mctf_slow.lib $(WORK_HOME)/views/
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ DONT_USE_CELLS='$(DONT_USE)'
-	cp $(RESULTS)/mctf_typ.lib $(WORK_HOME)/views/
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast DONT_USE_CELLS='$(DONT_USE)'
-	cp $(RESULTS)/mctf_fast.lib $(WORK_HOME)/views/
-	RESULTS_DIR=$(RESULTS) MCTF_VIEWS_DIR=$(WORK_HOME)/views openroad -no_init -exit flow/abstract_lef.tcl
+	$(ORFS_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow DONT_USE_CELLS='$(DONT_USE)'
+	cp $(RESULTS)/mctf_slow.lib $(VIEWS)/
+	$(ORFS_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ DONT_USE_CELLS='$(DONT_USE)'
+	cp $(RESULTS)/mctf_typ.lib $(VIEWS)/
+	$(ORFS_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast DONT_USE_CELLS='$(DONT_USE)'
+	cp $(RESULTS)/mctf_fast.lib $(VIEWS)/
+	RESULTS_DIR=$(RESULTS) MCTF_VIEWS_DIR=$(VIEWS) openroad -no_init -exit flow/abstract_lef.tcl
 	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_views.sdc \
-		constraints/func.sdc constraints/shift.sdc $(WORK_HOME)/views/
-	$(MAKE) --no-print-directory power-views
+		constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory power-views VARIANT=$(VARIANT)
 
 signoff-early: place
-	signoff run signoff/mctf.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+	signoff run signoff/mctf.toml --early $(BASE_RESULTS)/3_place.odb --out build/signoff-early
 
-PLACED_ODB ?= $(RESULTS)/3_place.odb
+PLACED_ODB ?= $(BASE_RESULTS)/3_place.odb
 check-floorplan: place
 	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py \
 		--settings flow/config.mk \
-		--floorplan $(RESULTS)/2_floorplan.odb \
+		--floorplan $(BASE_RESULTS)/2_floorplan.odb \
 		--placed $(PLACED_ODB)
 
 # Test cases and the RTL checks
@@ -128,41 +135,55 @@ bench:
 verify:
 	signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
-# CI: the RTL checks beside the flow through global placement, then the
-# early sign-off and the floorplan check on the placed database.
+# CI: the RTL checks and the ECO's patched RTL and bench beside the flow
+# through global placement, then the early sign-off and the floorplan check
+# on the placed database.
 ci:
-	$(MAKE) --no-print-directory -j2 verify place
+	$(MAKE) --no-print-directory -j3 verify eco1-bench place
 	$(MAKE) --no-print-directory signoff-early check-floorplan check-cells
 
 # Everything from a clean checkout to GDS, then the whole sign-off run and,
 # beside it, the hand-off views and the project's own checks on the final
 # database. Every check runs even when an earlier one fails; the target fails
-# if any did. The sign-off run's output goes to build/signoff.log, whose end
-# is printed when it is done.
-# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv,
-# against which later runs are judged.
-FINAL_ODB := $(RESULTS)/6_final.odb
+# if any did. The sign-off run's output goes to build/NAME.log, whose end is
+# printed when it is done. `make signoff` signs off the current release, the
+# ECO on release 1.1's layout (signoff/mctf_eco1.toml); `make signoff-base`
+# signs off release 1.1's own database (signoff/mctf.toml).
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/, against
+# which later runs are judged.
+FINAL_ODB = $(RESULTS)/6_final.odb
 SIGNOFF_ARGS ?=
-signoff: gds
+FOUR_STATE_ARGS ?=
+define SIGNOFF_STEPS
 	mkdir -p build; status=0; \
-	signoff run signoff/mctf.toml --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory power-ratios || { echo "own check power-ratios failed"; status=1; }; \
-	$(MAKE) --no-print-directory views || { echo "hand-off views failed"; status=1; }; \
-	$(MAKE) --no-print-directory unit-sizes > build/unit_sizes.rst || { echo "unit sizes failed"; status=1; }; \
+	signoff run $(1) --out build/$(2) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 & run=$$$$!; \
+	$(MAKE) --no-print-directory power-ratios VARIANT=$(3) || { echo "own check power-ratios failed"; status=1; }; \
+	$(MAKE) --no-print-directory views VARIANT=$(3) || { echo "hand-off views failed"; status=1; }; \
+	$(MAKE) --no-print-directory unit-sizes VARIANT=$(3) > build/$(2)_unit_sizes.rst || { echo "unit sizes failed"; status=1; }; \
 	for check in check-floorplan check-cells scan-flush four-state; do \
-	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(FINAL_ODB) || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$$$check VARIANT=$(3) PLACED_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
+	    || { echo "own check $$$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
-	wait $$run || status=1; \
-	tail -n 80 build/signoff.log; \
-	if [ -f $(RESULTS)/5_eco.failed ]; then echo "the ECO stage failed:"; cat $(RESULTS)/5_eco.failed; status=1; fi; \
-	exit $$status
+	$(MAKE) --no-print-directory clock-report VARIANT=$(3) CLOCK_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
+	  CLOCK_SPEF=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.spef || status=1; \
+	for extra in $(4); do $(MAKE) --no-print-directory $$$$extra || { echo "$$$$extra failed"; status=1; }; done; \
+	wait $$$$run || status=1; \
+	tail -n 80 build/$(2).log; \
+	if [ -f $(BASE_RESULTS)/5_eco.failed ]; then echo "the ECO stage failed:"; cat $(BASE_RESULTS)/5_eco.failed; status=1; fi; \
+	exit $$$$status
+endef
+
+signoff-base: gds
+	$(call SIGNOFF_STEPS,signoff/mctf.toml,signoff,base)
+
+signoff: eco1-gds
+	$(call SIGNOFF_STEPS,signoff/mctf_eco1.toml,signoff-eco1,eco1,eco1-except eco1-views-compare)
 
 # Clock insertion delay and skew, one corner a session
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 clock-report:
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	  $(ORFS_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
 	    MCTF_CORNER=$$corner MCTF_ODB=$(abspath $(CLOCK_ODB)) MCTF_SDC_IN=$(CURDIR)/constraints/func.sdc \
 	    MCTF_SPEF=$(CLOCK_SPEF) DONT_USE_CELLS='$(DONT_USE)' || exit 1; \
 	done
@@ -174,20 +195,23 @@ check-cells: place
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-flush:
 	$(PYTHON_EXE) scripts/scan_flush.py $(SCAN_NETLIST) --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-		--chains $(RESULTS)/scan_chains.txt
+		--chains $(BASE_RESULTS)/scan_chains.txt
 
 # Idle and Haar power ratios, on the routed netlist and its parasitics unless
 # others are named; POWER_SPEF= left empty falls back to placement estimates.
+POWER_WORK ?= build/power$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_ODB ?= $(RESULTS)/6_final.odb
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 power-ratios:
 	$(PYTHON_EXE) scripts/power_ratios.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
-		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work build/power --flow-home $(FLOW_HOME)
+		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(POWER_WORK) --flow-home $(FLOW_HOME)
 
-# Four-state reset run in Icarus, on a generic netlist of the RTL
+# Four-state reset run in Icarus, on a generic netlist of the RTL (for the
+# ECO, of its patched copy)
 four-state:
-	scripts/four_state.sh --out build/four_state
+	scripts/four_state.sh $(if $(filter eco1,$(VARIANT)),--root $(ECO1_SRC)) \
+		--out $(CURDIR)/build/four_state$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
 four-state-self-test:
 	scripts/four_state.sh --self-test --out build/four_state/self-test
@@ -198,6 +222,8 @@ layout-picture:
 
 clean:
 	rm -rf $(WORK_HOME) build/signoff-early build/signoff-bench build/signoff-verify build/signoff \
-		build/power build/four_state build/unit_sizes.rst
+		build/power build/four_state build/unit_sizes.rst build/eco1 build/signoff-eco1* build/power-eco1 \
+		build/four_state-eco1
 
 include scripts/handoff.mk
+include eco/eco1.mk

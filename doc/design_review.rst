@@ -161,7 +161,9 @@ prefilter* (section Verification).
      - medium
      - Interface sections Window stream, Passes and Operation changed
        together with the model and every case. The DMA and the block must
-       change together, and the block has no format bit.
+       change together. Up to release 1.1 the block has no format bit;
+       release 1.2 adds ``REVISION``, whose ``format`` field reads 1 for this
+       stream, while earlier releases read 0 at its address.
      - every bench run, and the testbench's check of each pass's beat count
        (``24 width height``) against the interface
    * - C5

@@ -414,9 +414,12 @@ the rate that the DMA must sustain to keep the block busy.
 At the worst footprint offsets, every row three words, the window banks leave
 room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
 tiles wide (*Specification of the temporal prefilter*, section Bank budget).
-The block has no format bit for the window stream, so a DMA built for the
-earlier stream, which also carried 32 margin columns on each side, is not
-detected and its results are wrong.
+Up to release 1.1 the block has no format bit for the window stream, so a
+DMA built for the earlier stream, which also carried 32 margin columns on
+each side, is not detected and its results are wrong. From release 1.2,
+software reads ``REVISION.format`` (1 for the stream of picture columns
+only) before it starts a pass; a 0 there means release 1.0 or 1.1, which
+carry the same stream.
 
 Power
 -----

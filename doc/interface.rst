@@ -394,6 +394,20 @@ address returns 0. Both set ``ERROR.unmapped`` only for unmapped addresses.
      - R, write 1 to clear
      - 0
      - bit 0 ``start_busy``, bit 1 ``bad_geometry``, bit 2 ``unmapped``
+   * - 0x18
+     - ``REVISION``
+     - R
+     - 0x11
+     - bits 3:0 ``format``, the window-stream format (1: picture columns
+       only); bits 7:4 ``layout``, the layout revision (1)
+
+``REVISION`` exists from release 1.2. A read of it returns the value above
+and a write changes nothing; neither sets ``ERROR.unmapped``. Releases 1.0
+and 1.1 treat 0x18 as unmapped, so software that reads a ``format`` of 0
+there knows that it talks to one of them, and both carry the same window
+stream of picture columns (format 1). Addresses from 0x1C up are unmapped
+in every release. The ``layout`` field comes from tie cells, one pair for
+each bit, so that a metal-only change can give a new layout its own value.
 
 A start is taken only while ``busy`` is 0. It captures ``DESCRIPTOR`` and
 ``GEOMETRY`` together, sets ``busy`` and clears ``tiles_done``. Later writes to

@@ -1090,7 +1090,9 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
      -
    * - ``registers``
      - reset values, decoding, read-only and unmapped addresses, a start while
-       busy, descriptor and geometry writes in mid-pass, zero geometry
+       busy, descriptor and geometry writes in mid-pass, zero geometry; in the
+       bench of release 1.2 also the ``REVISION`` value, writes to it that
+       change nothing, and the first unmapped address above it (0x1C)
      -
    * - ``offsets``
      - every footprint row of every tile at a three-word offset, on 8 by 2

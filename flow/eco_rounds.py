@@ -1,39 +1,5 @@
 #!/usr/bin/env python3
-"""Round control of the hold ECO on the routed database.
-
-    eco_rounds.py --results DIR --rounds N --max-rounds M --input PATH ... -- ORFS_MAKE ...
-
-Round R reads the database that the round before wrote (round 1 reads
-5_route.odb, which stays as the detailed route wrote it), runs the ECO's slow
-and fast sessions (eco_hold.tcl, MCTF_ECO_STEP=setup and hold) and its route,
-and writes 5_eco_R.odb and 5_eco_R.sdc. A check then reads the new wiring at
-the slow, fast and typical corners, one session a corner (eco_check.tcl), and
-writes 5_eco_checkR_CORNER.rpt. While hold, slew or load is below the check's
-margins another round runs, up to M rounds; N rounds run in any case.
-
-When a round's check is short only on slew, or reads setup at SS under
-the ECO's setup margin, while hold and load keep theirs at every corner, a
-threshold-voltage step (eco_vt.tcl, a session that chooses the swaps and
-one that applies them to the database alone) swaps the drivers of the short
-pins and the cells of the short setup paths for their SLVT twins, which
-changes no wire, and writes 5_eco_Rv.odb; the check then reads it again
-(5_eco_checkRv_CORNER.rpt). If that keeps every margin, no further round
-runs.
-
-The last round's database (or its threshold-voltage step's) becomes
-5_eco.odb (with 5_eco.sdc), which the final stage reads. Should a round fail, 5_eco.odb is what the rounds before
-left (5_route.odb if none); should the margins still be short after round
-M, it is that round's database. Either way the sign-off still gives its
-verdict, and 5_eco.failed says why; `make signoff` fails at its end on that
-file. A check that cannot run fails the
-same way. A failed stage is done too: it runs again only for new inputs.
-
-The stage runs again only when the content of its inputs (--input files,
-and the ECO settings of the environment) changes: 5_eco.done holds the key
-of the run that made 5_eco.odb (scripts/stage.py), and each round's done file
-the key it ran with, so that a stopped stage resumes at the round that did
-not finish.
-"""
+"""Round control of the hold ECO on the routed database."""
 
 import argparse
 import os

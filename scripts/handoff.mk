@@ -17,7 +17,7 @@ power-views:
 	$(PYTHON_EXE) scripts/power_views.py --check $(POWER_VIEW_INPUTS) || \
 	  $(PYTHON_EXE) scripts/power_ratios.py --netlist $(RESULTS)/6_final.v --odb $(RESULTS)/6_final.odb \
 	    --spef $(RESULTS)/6_final.spef --work $(POWER_WORK) --flow-home $(FLOW_HOME); \
-	$(PYTHON_EXE) scripts/power_views.py $(POWER_VIEW_INPUTS) --out $(WORK_HOME)/views/power
+	$(PYTHON_EXE) scripts/power_views.py $(POWER_VIEW_INPUTS) --out $(VIEWS)/power
 
 # Cells, flops and area by unit, on the final netlist unless another is named
 UNIT_NETLIST ?= $(RESULTS)/6_final.v
@@ -29,19 +29,27 @@ unit-sizes:
 # Release: the sign-off's release bars on the build that `make signoff`
 # left (its own output folder, so that the sign-off run's stays), then the
 # hand-off folder's contents with their sizes in bytes. The contents are
-# listed whatever the verdict; the target fails with the sign-off.
-.PHONY: release
-release:
+# listed whatever the verdict; the target fails with the sign-off. `make
+# release` releases the ECO's database, `make release-base` release 1.1's.
+.PHONY: release release-base
+define RELEASE_STEPS
 	mkdir -p build; status=0; \
-	signoff run signoff/mctf.toml --release --out build/signoff-release > build/signoff-release.log 2>&1 || status=1; \
-	tail -n 60 build/signoff-release.log; \
-	test -d $(WORK_HOME)/views || { echo "release: no hand-off folder $(WORK_HOME)/views"; exit 1; }; \
-	(cd $(WORK_HOME)/views && find . -type f -printf '%P\t%s\n' | LC_ALL=C sort) > build/handoff_contents.tsv; \
-	cat build/handoff_contents.tsv; \
-	exit $$status
+	signoff run $(1) --release --out build/$(2)-release > build/$(2)-release.log 2>&1 || status=1; \
+	tail -n 60 build/$(2)-release.log; \
+	test -d $(3) || { echo "release: no hand-off folder $(3)"; exit 1; }; \
+	(cd $(3) && find . -type f -printf '%P\t%s\n' | LC_ALL=C sort) > build/$(2)_handoff_contents.tsv; \
+	cat build/$(2)_handoff_contents.tsv; \
+	exit $$$$status
+endef
+
+release:
+	$(call RELEASE_STEPS,signoff/mctf_eco1.toml,signoff-eco1,$(WORK_HOME)/views-eco1)
+
+release-base:
+	$(call RELEASE_STEPS,signoff/mctf.toml,signoff,$(WORK_HOME)/views)
 
 # Figures of the hand-off views for the integration notes: pins by edge,
 # supply pins, and each clock port's load and clock-tree-path arcs by corner
 .PHONY: view-figures
 view-figures:
-	$(PYTHON_EXE) scripts/view_figures.py $(WORK_HOME)/views
+	$(PYTHON_EXE) scripts/view_figures.py $(VIEWS)

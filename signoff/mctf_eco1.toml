@@ -1,0 +1,260 @@
+# ECO 1 on release 1.1's layout: the REVISION register
+include = "signoff/mctf.limits.toml"
+name = "mctf_eco1"
+design = "eco/design.json"
+
+# The patched RTL's own synthesis is the reference for equivalence
+[files]
+synth = "build/flow/results/asap7/mctf/eco1/1_2_yosys.v"
+odb = "build/flow/results/asap7/mctf/eco1/6_final.odb"
+gds = "build/flow/results/asap7/mctf/eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Netlist structure
+
+[[allow]]
+what = "unread_input"
+names = [
+  "win_data[12]", "win_data[13]", "win_data[14]", "win_data[15]", "win_data[28]",
+  "win_data[29]", "win_data[30]", "win_data[31]", "win_data[44]", "win_data[45]",
+  "win_data[46]", "win_data[47]", "win_data[60]", "win_data[61]", "win_data[62]",
+  "win_data[63]", "win_data[76]", "win_data[77]", "win_data[78]", "win_data[79]",
+  "win_data[92]", "win_data[93]", "win_data[94]", "win_data[95]", "win_data[108]",
+  "win_data[109]", "win_data[110]", "win_data[111]", "win_data[124]", "win_data[125]",
+  "win_data[126]", "win_data[127]", "win_data[140]", "win_data[141]", "win_data[142]",
+  "win_data[143]", "win_data[156]", "win_data[157]", "win_data[158]", "win_data[159]",
+  "win_data[172]", "win_data[173]", "win_data[174]", "win_data[175]", "win_data[188]",
+  "win_data[189]", "win_data[190]", "win_data[191]", "win_data[204]", "win_data[205]",
+  "win_data[206]", "win_data[207]", "win_data[220]", "win_data[221]", "win_data[222]",
+  "win_data[223]", "win_data[236]", "win_data[237]", "win_data[238]", "win_data[239]",
+  "win_data[252]", "win_data[253]", "win_data[254]", "win_data[255]", "win_data[268]",
+  "win_data[269]", "win_data[270]", "win_data[271]", "win_data[284]", "win_data[285]",
+  "win_data[286]", "win_data[287]", "win_data[300]", "win_data[301]", "win_data[302]",
+  "win_data[303]", "win_data[316]", "win_data[317]", "win_data[318]", "win_data[319]",
+  "win_data[332]", "win_data[333]", "win_data[334]", "win_data[335]", "win_data[348]",
+  "win_data[349]", "win_data[350]", "win_data[351]", "win_data[364]", "win_data[365]",
+  "win_data[366]", "win_data[367]", "win_data[380]", "win_data[381]", "win_data[382]",
+  "win_data[383]", "win_data[396]", "win_data[397]", "win_data[398]", "win_data[399]",
+  "win_data[412]", "win_data[413]", "win_data[414]", "win_data[415]", "win_data[428]",
+  "win_data[429]", "win_data[430]", "win_data[431]", "win_data[444]", "win_data[445]",
+  "win_data[446]", "win_data[447]", "win_data[460]", "win_data[461]", "win_data[462]",
+  "win_data[463]", "win_data[476]", "win_data[477]", "win_data[478]", "win_data[479]",
+  "win_data[492]", "win_data[493]", "win_data[494]", "win_data[495]", "win_data[508]",
+  "win_data[509]", "win_data[510]", "win_data[511]", "tgt_data[12]", "tgt_data[13]",
+  "tgt_data[14]", "tgt_data[15]", "tgt_data[28]", "tgt_data[29]", "tgt_data[30]",
+  "tgt_data[31]", "tgt_data[44]", "tgt_data[45]", "tgt_data[46]", "tgt_data[47]",
+  "tgt_data[60]", "tgt_data[61]", "tgt_data[62]", "tgt_data[63]", "tgt_data[76]",
+  "tgt_data[77]", "tgt_data[78]", "tgt_data[79]", "tgt_data[92]", "tgt_data[93]",
+  "tgt_data[94]", "tgt_data[95]", "tgt_data[108]", "tgt_data[109]", "tgt_data[110]",
+  "tgt_data[111]", "tgt_data[124]", "tgt_data[125]", "tgt_data[126]", "tgt_data[127]"
+]
+reason = "bits 15 to 12 of each 16-bit container; predict passes read 10 bits and update passes 12, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "vec_data[50]", "vec_data[51]", "vec_data[52]", "vec_data[53]", "vec_data[54]",
+  "vec_data[55]", "vec_data[56]", "vec_data[57]", "vec_data[58]", "vec_data[59]",
+  "vec_data[60]", "vec_data[61]", "vec_data[62]", "vec_data[63]", "reg_wdata[8]",
+  "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+  "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "vector beat bits 63 to 50 and register write bits outside every register's fields are ignored, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the test modes in the constraints (case analysis in shift); scan_en alone drives the scan muxes and clock-gate test pins"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[8]", "reg_rdata[9]", "reg_rdata[11]", "reg_rdata[13]", "reg_rdata[15]"]
+reason = "no register has a variable field on these bits, and the identifier holds 0 there"
+
+# Clock-domain crossings of the register port
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_sync_n"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.meta", "u_cfg_reset.rst_sync_n"]
+reason = "register port reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_cfg_q", "u_bridge.ack_core_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_we", "u_bridge.hold_wdata", "u_bridge.hold_addr"]
+reason = "request fields held by the requester from the request until the acknowledge; the core copies them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_core_q"]
+reason = "read data held in the core from before the acknowledge until the request falls; the register port loads it on its synchronized acknowledge"
+
+[power]
+workload = "test=workload"
+
+# Timing margins that the block hands on. A flat analysis at the top, with the
+# block's parasitics read beside the top's, has read hold inside an ASAP7
+# block 4 to 6 ps worse than the block's own analysis, so the block keeps
+# 6 ps of hold at every corner in both modes. Setup keeps 10 ps at SS, the
+# corner that binds it.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# The review's directed runs are held to the same tile times as the workload. A
+# predict pass of the offsets run is also held to finish within whole cycles of
+# six lanes' 256 / 6 cycles a tile (late cycles at most 0). That alone holds the
+# 16-wide pass, whose 31 tile intervals cannot reach 42.67 in whole cycles even
+# at the lane bound (1323 cycles, 42.68).
+[[goal]]
+figure = "bench_offsets_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_64_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_120_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_240_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_16_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_64_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_120_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_240_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_fields_update_tile_cycles"
+max = 64
+
+# ECO: what stays of release 1.1's layout
+
+# The ECO starts from release 1.1's final database, which the base flow
+# rebuilds, and keeps its ports, pins, outline, placement and clock tree.
+# Its cells are listed in the build's 5_eco_removed.txt, which
+# `make eco1-except` compares with this list.
+[frozen]
+start = "build/flow/results/asap7/mctf/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # gates of the old read path that only the changed registers read
+  "_214552_", "_214531_", "_214529_", "_214527_", "_214525_", "_199522_", "_214550_",
+  "_214551_", "_214530_", "_214528_", "_214526_", "_214524_", "_199519_", "_199521_",
+  "_214549_", "_199518_", "_199520_", "_214548_",
+  # fill cells whose sites the new cells and their one-site margins take
+  "FILLER_809_2191", "FILLER_917_2110", "FILLER_835_2185", "FILLER_859_2161",
+  "FILLER_916_2104", "FILLER_946_2161", "FILLER_919_2123", "FILLER_921_2105",
+  "FILLER_916_2114", "FILLER_920_2086", "FILLER_924_2111", "FILLER_914_2098",
+  "FILLER_914_2073", "FILLER_924_2080", "FILLER_900_2092", "FILLER_887_2156",
+  "FILLER_887_2162", "FILLER_915_2100", "FILLER_924_2133", "FILLER_915_2114",
+  "FILLER_926_2113", "FILLER_913_2122", "FILLER_913_2074", "FILLER_924_2139",
+  "FILLER_908_2093", "FILLER_922_2120", "FILLER_922_2126", "FILLER_926_2099",
+  "FILLER_916_2130", "FILLER_918_2075", "FILLER_926_2135", "FILLER_933_2115",
+  "FILLER_925_2143", "FILLER_918_2089", "FILLER_915_2126", "FILLER_925_2092",
+  "FILLER_941_2126", "FILLER_921_2119", "FILLER_917_2137", "FILLER_915_2077",
+  "FILLER_930_2103", "FILLER_933_2101", "FILLER_926_2169", "FILLER_926_2173",
+  "FILLER_914_2087", "FILLER_924_2159", "FILLER_924_2169", "FILLER_927_2161",
+  "FILLER_925_2075", "FILLER_925_2085", "FILLER_926_2155", "FILLER_925_2114",
+  "FILLER_935_2122", "FILLER_918_2093", "FILLER_915_2091", "FILLER_909_2084",
+  "FILLER_885_2082", "FILLER_905_2110", "FILLER_923_2168", "FILLER_920_2075",
+  "FILLER_920_2079", "FILLER_918_2125", "FILLER_914_2108", "FILLER_918_2136",
+  "FILLER_918_2140", "FILLER_923_2129", "FILLER_916_2140"
+]
+reason = "the REVISION read path replaces the old one: its gates are removed, and the new cells take the sites of fill cells next to their loads"
+
+# ECO goals, derived from the patch before the run. The changed registers'
+# cones (eco/changed_cones.py on the two synthesised netlists) hold 62
+# gates, and the layout field 8 tie cells: 70 new cells, 372 sites wide.
+# Each new cell takes a run of fill cells that covers it and one site on
+# each side. The run's leftover gets one fill cell on the left and at most
+# three on the right, since any leftover under the widest fill cell (22
+# sites) splits into at most three of the 14, 10, 6, 4, 2 and 1 site ones.
+# So at most 70 + 4 x 70 = 350 cells are added. At most 372 + 2 x 70 = 512
+# fill cells start inside the runs, and the frozen netlist holds 18 gates
+# that only the changed registers read, so at most 530 cells are removed.
+# The edits change the pins of 107 nets: 70 nets of the new cells, 26
+# existing nets that the new gates read and 11 nets of the old read path.
+# The route keeps every other wire, except that a held net which the router
+# leaves in a violation with a changed net is routed again with them in a
+# further session (eco/route.py); we allow one such net for each new cell,
+# so at most 107 + 70 = 177 nets are routed again. No existing cell moves
+# or changes its size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 350
+
+[[goal]]
+figure = "cells_removed"
+max = 530
+
+[[goal]]
+figure = "nets_rerouted"
+max = 177

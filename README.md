@@ -254,7 +254,8 @@ Known weaknesses, not sign-off items:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration, the floorplan, grid, scan, clock-gate and clock-tree hooks, and the hold ECO (`eco_rounds.py`, `eco_hold.tcl`, `eco_route.tcl`, `eco_check.tcl`, `eco_vt.tcl`, `eco_access.py`) |
 | `scripts/` | the project's own checks (floorplan, cells, clock report, four-state run, scan flush, power ratios) and the hand-off reports (power views, unit sizes, view figures) |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | ECO 1 on release 1.1's layout (the `REVISION` register): the RTL and bench patches, the patched design file, the change finder (`changed_cones.py`), the database edits (`apply.tcl`), the route of the changed nets (`route.py`, `route_special.py`), the view comparison and the targets (`eco1.mk`) |
+| `signoff/` | sign-off configurations (`mctf.toml` for release 1.1's database, `mctf_eco1.toml` for the ECO), locked limits and open items |
 | `runs/` | runs table and run records |
 
 Tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS`
@@ -267,7 +268,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants`
-(the bench, coverage and mutants), the flow through global placement,
+(the bench, coverage and mutants), `signoff run signoff/mctf_eco1.toml
+--only lock,design,bench` on the ECO's patched RTL and bench (`make
+eco1-bench`), the flow through global placement,
 `signoff run --early` on the placed database, the floorplan check and the
 gated-flop and SLVT check. Other targets: `make cases` regenerates the test
 cases from the model, `make cts`, `make grt`, `make route`, `make eco`,
