@@ -169,7 +169,9 @@ define SIGNOFF_STEPS
 	for extra in $(4); do $(MAKE) --no-print-directory $$$$extra || { echo "$$$$extra failed"; status=1; }; done; \
 	wait $$$$run || status=1; \
 	tail -n 80 build/$(2).log; \
-	if [ -f $(BASE_RESULTS)/5_eco.failed ]; then echo "the ECO stage failed:"; cat $(BASE_RESULTS)/5_eco.failed; status=1; fi; \
+	for failed in $(sort $(BASE_RESULTS)/5_eco.failed $(WORK_HOME)/results/asap7/mctf/$(3)/5_eco.failed); do \
+	  if [ -f $$$$failed ]; then echo "an ECO stage failed:"; cat $$$$failed; status=1; fi; \
+	done; \
 	exit $$$$status
 endef
 

@@ -16,6 +16,30 @@ run are named as such where run 29 has none of its own. Release 1.0 (run 24,
 ``runs/release-1.0.rst``) has the same RTL, constraints, outline, pins and
 grid; its ECO left +3.8 ps of hold at FF, where release 1.1 leaves +7.7 ps.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one functional ECO, the read-only
+``REVISION`` register at 0x18 (*Interface of the temporal prefilter*,
+section Registers). ``REVISION.format`` reads 1, the window stream of picture
+columns only, and ``REVISION.layout`` reads 1. Addresses from 0x1C up stay
+unmapped, and no other register changes. A read of 0x18 on releases 1.0 and
+1.1 returns 0 and sets ``ERROR.unmapped``, so a driver can tell the
+releases apart.
+
+The ECO keeps the outline, the pins, the placement of every cell and the
+clock tree of release 1.1 (the sign-off's frozen check), and adds 70 cells
+on former fill sites next to the register file. The four layout bits come
+from tie-cell pairs (``u_regfile.gen_layout[N].u_bit.u_high`` and
+``u_low``), so a later metal-only change can move a bit from one cell to
+the other. The sign-off's frozen check of trial run 30 found the ports,
+pins, pin order, outline, placement and clock tree as release 1.1 has them,
+and only the internal read path of the register port changes. The hand-off
+views of release 1.2 and their comparison with release 1.1's
+(``make eco1-views-compare``, which lists the LEF lines, pins and Liberty
+arcs that moved) come from the clean run of the release commit, which has
+not been made yet; until then the figures below are release 1.1's.
+
 Outline and pins
 ----------------
 

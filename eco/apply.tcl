@@ -329,6 +329,7 @@ foreach inst $order {
     [expr {$x_center / 1000.0}] [expr {$y_center / 1000.0}] [expr {$cost / 1000.0}]]
 }
 puts "eco1: [llength $removed_fillers] fill cells removed, [dict size $new_fills] added"
+global_connect
 check_placement -verbose
 
 # Wires of every net whose pins changed are rebuilt
@@ -339,13 +340,18 @@ dict for {name net} $touched {
 puts "eco1: [dict size $touched] nets to route"
 global_route -end_incremental
 
-# Lists for the route and the sign-off configuration
+# Lists for the route and the sign-off configuration. The sign-off's
+# frozen check counts the removed gates and not the fill cells, so they are
+# listed apart.
 set out [open $::env(RESULTS_DIR)/5_eco_added.txt w]
 foreach inst $added { puts $out [$inst getName] }
-foreach name [dict keys $new_fills] { puts $out $name }
+close $out
+set out [open $::env(RESULTS_DIR)/5_eco_fill.txt w]
+foreach name [dict keys $new_fills] { puts $out "added $name" }
+foreach name $removed_fillers { puts $out "removed $name" }
 close $out
 set out [open $::env(RESULTS_DIR)/5_eco_removed.txt w]
-foreach name [concat $removed $removed_fillers] { puts $out $name }
+foreach name $removed { puts $out $name }
 close $out
 set out [open $::env(RESULTS_DIR)/5_eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $out $name }

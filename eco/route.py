@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--results", required=True, help="ECO results folder")
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--threads", type=int, required=True)
-    parser.add_argument("--attempts", type=int, default=3, help="route sessions at most (incremental)")
+    parser.add_argument("--attempts", type=int, default=3, help="route sessions at most")
     parser.add_argument("--record", required=True, help="text record of the sessions")
     parser.add_argument("orfs", nargs=argparse.REMAINDER, help="-- and the flow's make command")
     args = parser.parse_args()
@@ -50,8 +50,10 @@ def main():
     out = os.path.join(results, "5_eco.odb")
     work_placed = os.path.join(results, "5_eco_route_in.odb")
     work_nets = os.path.join(results, "5_eco_route_nets.txt")
+    work_keep = os.path.join(results, "5_eco_route_kept.txt")
     shutil.copyfile(placed, work_placed)
     shutil.copyfile(nets, work_nets)
+    open(work_keep, "w").close()
     if os.path.exists(out):
         os.remove(out)
     record = open(args.record, "w")
@@ -65,9 +67,11 @@ def main():
         record.write(f"DEF written: {minutes:.1f} min, {memory:.1f} GB, exit {status}\n")
         if status:
             sys.exit(f"eco1 route: the DEF session failed (see 5_eco1_def.log)")
-        settings = dict(common, MCTF_ECO1_PLACED_DEF=os.path.splitext(work_placed)[0] + ".def")
-        # A held net that the router leaves in a violation is routed again
-        # with the changed nets in the next session.
+        settings = dict(common, MCTF_ECO1_PLACED_DEF=os.path.splitext(work_placed)[0] + ".def",
+                        MCTF_ECO1_KEEP=work_keep)
+        # A held net that the router leaves in a violation, or that has a
+        # corner too close to a routed shape, is released in the next session:
+        # it keeps its wire as a normal net, which the router mends.
         for attempt in range(1, args.attempts + 1):
             stem = f"5_eco1_route_special_{attempt}"
             status, minutes, memory, text = session(orfs, os.path.join(HERE, "route_special.py"), stem,
@@ -80,14 +84,15 @@ def main():
             if status == 0 and os.path.exists(out):
                 record.close()
                 return
-            match = re.search(r"^eco1: \d+ violations, held nets in them: (.*), \d+ s$", text, flags=re.M)
-            names = match.group(1).split() if match else []
+            names = sorted({name for found in re.findall(r"^eco1: \d+ violations, held nets (?:in them|within the "
+                                                         r"corner spacing of a routed shape): (.*), \d+ s$",
+                                                         text, flags=re.M) for name in found.split()})
             if not names or attempt == args.attempts:
                 record.close()
                 sys.exit(f"eco1 route: the scratch route failed (see {stem}.log)")
-            with open(work_nets, "a") as handle:
+            with open(work_keep, "a") as handle:
                 handle.write("\n".join(names) + "\n")
-            record.write(f"routed again with the changed nets: {' '.join(names)}\n")
+            record.write(f"released with their wires: {' '.join(names)}\n")
         return
 
     if args.method == "full":

@@ -126,10 +126,130 @@ shapes and computes pin access only for the 2,935 pins of the routed nets.
   attached again within one database, so nothing is copied between
   databases), and the design is written from the scratch session.
 
-``eco/route.py`` runs attempt 2 as the ECO's route: a session, and while the
-router leaves held nets in a violation, one more session with those nets
-added (at most three).
+Trial run 30 then built the whole ECO with ``make signoff`` on the copy of
+run 29's build (the base stages marked as made): the route of attempt 2 in
+two sessions (107 nets, then 109), its check at SS, FF and TT (below), the
+final stage, the GDS and the sign-off run. ``SIGNOFF FAIL mctf_eco1: 25
+passed; failed: frozen, grid, routing, drc, record``:
 
+* grid: the 130 new fill cells had no supply connection, since the edits
+  ran ``global_connect`` before placing them. Mended in ``eco/apply.tcl``.
+* frozen: the check counts gates and not fill cells, so the 67 fill cells
+  in the ``except`` list matched nothing. The list now names the 18 gates
+  alone, and the goals count 70 added and 18 removed cells.
+* record: ``runs/signoff.csv`` had no row for ``mctf_eco1``; the clean run
+  writes them with ``--record``.
+* routing and drc: 18 corner-spacing violations on M2 (3) and M3 (15)
+  between a rerouted net and a held one, for example ``_018635_`` and
+  ``_020440_`` at (114.687, 242.629), where a new via's M3 enclosure comes
+  19.7 nm from a held via's corner (20 nm wanted, LEF58 corner spacing).
+  The deck's one marker is the same place (``M3.S.6``). The router applies
+  that rule between its own shapes but not against special wiring, so
+  attempt 2 cannot see it.
+
+Everything else passed, among them equivalence (the final netlist against
+the patched RTL's synthesis), the RTL proof, gate-level simulation, LVS,
+slack in both modes at every corner, clocks, electrical, the bench,
+coverage and mutants, and every goal: ``cells_moved`` 0, ``cells_resized``
+0, ``cells_added`` 70, ``cells_removed`` 18 and ``nets_rerouted`` 123 (66
+new nets with wires, 37 existing nets whose pins changed, 18 nets that went
+with the removed gates, and the 2 held nets of the second session).
+
+Attempt 3 added a check of that rule to the route's session: after a clean
+route, any held net with an M2 or M3 corner within 20 nm of a routed
+shape's corner is routed again with the changed nets in another session.
+With every rectangle corner taken as a corner and the released nets routed
+from scratch, it did not converge: 43, 27 and about 30 more held nets in
+sessions 2, 3 and 4 (109, 152, 179 and 209 nets routed), each rerouted net
+bringing new neighbours, and it was stopped in its fifth session. The
+check now takes only the corners of each net's outline (a corner that
+another rectangle of the same net covers is not one), and a released net
+keeps its wire, so that the router changes it only where it meets a
+changed net (run 31). Each session also limits the router to 24
+iterations (``-droute_end_iter``), since no session that still had
+violations by then cleared them later (2 to 14 markers from the 7th pass
+to the 64th).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets routed
+     - violations after each pass
+     - held nets released for the next session
+     - time, peak memory
+   * - 1
+     - 107
+     - 135, 36, 25, 8, 6, 6, 2 ... 5 (last pass)
+     - 2 (shorts: ``_100294_``, ``eco_hold_461_out``)
+     - 7.2 min, 10.1 GB
+   * - 2
+     - 109
+     - 129, 48, 27, 9, 9, 3, 2 ... 0 (14th pass)
+     - 7 within the corner spacing (one a clock net)
+     - 6.6 min, 10.2 GB
+   * - 3
+     - 116
+     - 131, 34, 24, 9, 9, 3, 2 ... 0
+     - 1 (``clknet_4_14__leaf_clk_regs``)
+     - 6.7 min, 10.2 GB
+   * - 4
+     - 117
+     - 129, 50, 20, 5, 5, 3, 2 ... 0
+     - 4
+     - 6.6 min, 7.9 GB
+   * - 5
+     - 121
+     - 148, 30, 23, 5, 5, 3, 2 ... 0
+     - 3 (``_097007_``, ``_100217_``, ``_100287_``)
+     - 7.6 min, 8.0 GB
+
+Every session routed its nets clean by the router's own rules, and every one
+left new corners within 20 nm of a held net, so the route did not converge
+within its five sessions (35 min) and wrote no database. The count does not
+fall (2, 7, 1, 4, 3), since each pass of the router also moves the changed
+nets' shapes next to other held nets.
+
+Verdict and fallback
+--------------------
+
+Three attempts at routing only the changed nets failed: the plain
+incremental route (DRT-1231 and no fall in violations), the route with every
+other net held special (clean to the router, 18 corner-spacing violations
+at the sign-off), and that route with the corner-spacing release (no
+convergence). The goal ``nets_rerouted`` stands in ``signoff/pending`` with
+its best figure (123, run 30) and this cause, and the ECO falls back to the
+hold ECO's method, a reroute of every signal net on the kept guides
+(``ECO1_ROUTE=full``, the default). That fallback has not run on this ECO
+yet; in run 29 the same reroute of the hold ECO took 73.3 min at 47.8 GB and
+moved hold at FF by about 6 ps, so the ECO's check after it (6 ps of hold at
+every corner) may come out short at FF, where release 1.1 has 7.7 ps.
+``make signoff`` then still runs the sign-off and fails at its end on
+``5_eco.failed``.
+
+Whether the hold ECO could use the route of the changed nets: attempt 2
+routes a change of tens of cells in about 5 min at 10 GB where the full
+route needs 75 min at 48 GB, and its cost grows with the routed nets, not
+with the design. The hold ECO changes about 13,700 nets, and the router's
+blind spot for corner spacing against special wiring would leave violations
+next to many of them; until that rule can be enforced against held wiring,
+neither ECO can use it.
+
+What was not run
+----------------
+
+* The clean ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of the
+  release commit, the release run and the hand-off views of release 1.2
+  (with their comparison against release 1.1's views): all are still to be
+  made, after the fallback route has been judged.
+* The own checks of ``make signoff`` on the ECO's database (power ratios,
+  clock report, floorplan and cell checks, scan flush) ran on neither trial;
+  the four-state run on the patched RTL passed (``make four-state
+  VARIANT=eco1``).
+* In trial run 30 an own sub-make of the hand-off views, which does not
+  inherit ``make -o``, started the base flow again in the copied build
+  folder and was stopped at its detailed route; synthesis, floorplan,
+  placement and the clock tree came out byte for byte as run 29's.
 The hold ECO of releases 1.0 and 1.1 changes thousands of cells (run 29:
 6,567 hold buffers and 13,678 touched nets). The special-net route itself
 does not depend on the count, but each held net that ends in a violation

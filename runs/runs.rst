@@ -281,10 +281,28 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 157,107 cells, 21,411.0 um2; ``SIGNOFF PASS``, 28 passed
+   * - 30
+     - ``6eed752`` (ECO 1, trial on a copy of run 29's build)
+     - ECO 1: patched synthesis, changed cones, edits, route of the changed nets with every other net held (two sessions, 109 nets), ECO check, final stage, GDS, whole sign-off run of ``mctf_eco1``; route attempts 1 and 2 before it
+     - +16.8 (SS, sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0 router violations; 18 corner-spacing violations found by the sign-off (M2 3, M3 15) between rerouted and held nets
+     - 70 cells added, 18 removed, 0 moved; ``SIGNOFF FAIL``, 25 passed (frozen, grid, routing, drc, record)
+   * - 31
+     - ECO 1 route with the corner-spacing release (trial on the same copy)
+     - route attempt 3: rectangle corners, released nets routed anew, stopped in its fifth session; then outline corners with released nets keeping their wires: see ``30-eco1-revision.rst``
+     - see the record
+     - 
+     - see the record
+     - 
+     - see the record
+     - see the record
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``), and ``release-1.0.rst`` and
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``), and ``release-1.0.rst`` and
 ``release-1.1.rst`` for the releases.

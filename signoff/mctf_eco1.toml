@@ -191,8 +191,10 @@ max = 64
 
 # The ECO starts from release 1.1's final database, which the base flow
 # rebuilds, and keeps its ports, pins, outline, placement and clock tree.
-# Its cells are listed in the build's 5_eco_removed.txt, which
-# `make eco1-except` compares with this list.
+# The gates that the ECO removes are listed in the build's
+# 5_eco_removed.txt, which `make eco1-except` compares with this list. The
+# check does not count fill cells, so those that the new cells replace need
+# no entry.
 [frozen]
 start = "build/flow/results/asap7/mctf/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -200,45 +202,26 @@ except = [
   # gates of the old read path that only the changed registers read
   "_214552_", "_214531_", "_214529_", "_214527_", "_214525_", "_199522_", "_214550_",
   "_214551_", "_214530_", "_214528_", "_214526_", "_214524_", "_199519_", "_199521_",
-  "_214549_", "_199518_", "_199520_", "_214548_",
-  # fill cells whose sites the new cells and their one-site margins take
-  "FILLER_809_2191", "FILLER_917_2110", "FILLER_835_2185", "FILLER_859_2161",
-  "FILLER_916_2104", "FILLER_946_2161", "FILLER_919_2123", "FILLER_921_2105",
-  "FILLER_916_2114", "FILLER_920_2086", "FILLER_924_2111", "FILLER_914_2098",
-  "FILLER_914_2073", "FILLER_924_2080", "FILLER_900_2092", "FILLER_887_2156",
-  "FILLER_887_2162", "FILLER_915_2100", "FILLER_924_2133", "FILLER_915_2114",
-  "FILLER_926_2113", "FILLER_913_2122", "FILLER_913_2074", "FILLER_924_2139",
-  "FILLER_908_2093", "FILLER_922_2120", "FILLER_922_2126", "FILLER_926_2099",
-  "FILLER_916_2130", "FILLER_918_2075", "FILLER_926_2135", "FILLER_933_2115",
-  "FILLER_925_2143", "FILLER_918_2089", "FILLER_915_2126", "FILLER_925_2092",
-  "FILLER_941_2126", "FILLER_921_2119", "FILLER_917_2137", "FILLER_915_2077",
-  "FILLER_930_2103", "FILLER_933_2101", "FILLER_926_2169", "FILLER_926_2173",
-  "FILLER_914_2087", "FILLER_924_2159", "FILLER_924_2169", "FILLER_927_2161",
-  "FILLER_925_2075", "FILLER_925_2085", "FILLER_926_2155", "FILLER_925_2114",
-  "FILLER_935_2122", "FILLER_918_2093", "FILLER_915_2091", "FILLER_909_2084",
-  "FILLER_885_2082", "FILLER_905_2110", "FILLER_923_2168", "FILLER_920_2075",
-  "FILLER_920_2079", "FILLER_918_2125", "FILLER_914_2108", "FILLER_918_2136",
-  "FILLER_918_2140", "FILLER_923_2129", "FILLER_916_2140"
+  "_214549_", "_199518_", "_199520_", "_214548_"
 ]
-reason = "the REVISION read path replaces the old one: its gates are removed, and the new cells take the sites of fill cells next to their loads"
+reason = "the REVISION read path replaces the old one, so the gates that only the old path used are removed"
 
 # ECO goals, derived from the patch before the run. The changed registers'
 # cones (eco/changed_cones.py on the two synthesised netlists) hold 62
-# gates, and the layout field 8 tie cells: 70 new cells, 372 sites wide.
-# Each new cell takes a run of fill cells that covers it and one site on
-# each side. The run's leftover gets one fill cell on the left and at most
-# three on the right, since any leftover under the widest fill cell (22
-# sites) splits into at most three of the 14, 10, 6, 4, 2 and 1 site ones.
-# So at most 70 + 4 x 70 = 350 cells are added. At most 372 + 2 x 70 = 512
-# fill cells start inside the runs, and the frozen netlist holds 18 gates
-# that only the changed registers read, so at most 530 cells are removed.
-# The edits change the pins of 107 nets: 70 nets of the new cells, 26
-# existing nets that the new gates read and 11 nets of the old read path.
+# gates, and the layout field 8 tie cells: 70 cells are added. The frozen
+# netlist holds 18 gates that only the changed registers read: 18 cells are
+# removed. The fill cells that the new cells replace are not counted. The
+# new cells route 66 nets (the other 4, one output of each tie pair, have
+# no load), 37 existing nets change their pins (26 that the new gates read,
+# 11 of the old read path) and 18 nets go with the removed gates: 121 nets.
 # The route keeps every other wire, except that a held net which the router
-# leaves in a violation with a changed net is routed again with them in a
-# further session (eco/route.py); we allow one such net for each new cell,
-# so at most 107 + 70 = 177 nets are routed again. No existing cell moves
-# or changes its size.
+# leaves in a violation with a changed net, or with a corner closer than the
+# M2 and M3 corner spacing, is routed again with them in a further session
+# (eco/route.py); we allow one such net for each new cell, so at most
+# 121 + 70 = 191 nets are routed again. That route did not serve in three
+# attempts, and the ECO falls back to rerouting every signal net, so this
+# goal stands in signoff/pending. No existing cell moves or changes its
+# size.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -249,12 +232,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 70
 
 [[goal]]
 figure = "cells_removed"
-max = 530
+max = 18
 
 [[goal]]
 figure = "nets_rerouted"
-max = 177
+max = 191

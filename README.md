@@ -18,14 +18,18 @@ in both modes (+19.0 / +16.0 / +7.7 ps at SS / TT / FF), for the top's flat
 analysis, and +16.8 ps of setup at SS. Its ECO needed one round and a
 threshold-voltage step (two cells swapped to SLVT, no wire changed), where
 run 27 needed three rounds and still failed. The figures below are run 29's
-(`runs/29-release-1.1.rst`, `runs/release-1.1.rst`); commits after
-`276d036` change documents, records and `runs/signoff.csv`, which run 29's
-`--record` wrote.
+(`runs/29-release-1.1.rst`, `runs/release-1.1.rst`). Commits after
+`276d036` add ECO 1 (`eco/`, `signoff/mctf_eco1.toml`, the `signoff`,
+`signoff-base` and `release` targets) and change documents and records; the
+base flow's scripts are those of `276d036` but for the opening line of
+`flow/eco_rounds.py`, which changes no database. Figures of ECO 1 come from
+trial runs 30 (`6eed752`) and 31.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
+| 1.2 | not yet | trials 30 and 31 (`runs/30-eco1-revision.rst`) on a copy of run 29's build | trial 30: `SIGNOFF FAIL mctf_eco1`, 25 passed (frozen and grid, mended since; routing and drc, corner spacing next to the changed nets; record). No clean run yet |
 
 Run 27, the clean build of the earlier candidate `eeea578` (before the
 threshold-voltage step), gave `SIGNOFF FAIL` and was not released
@@ -34,6 +38,17 @@ threshold-voltage step), gave `SIGNOFF FAIL` and was not released
 from its unit-size report, fixed in `319345f`, after the sign-off itself
 has passed); release 1.1 from `276d036` in the same way, where `make
 signoff` exits 0.
+
+**Release 1.2 is not yet signed off.** It adds a read-only `REVISION`
+register at 0x18 (window-stream format and a four-bit layout revision from
+tie cells) as a functional ECO on release 1.1's routed layout, with every
+cell of release 1.1 kept in place (`eco/`, `signoff/mctf_eco1.toml`,
+`runs/30-eco1-revision.rst`). Trial run 30, on a copy of run 29's build,
+gave `SIGNOFF FAIL mctf_eco1: 25 passed` (70 cells added, 18 removed, 0
+moved, hold +7.7 ps at FF, setup +16.8 ps at SS); routing only the changed
+nets failed in three attempts, so the ECO now reroutes every signal net,
+which has not run yet, and the clean run of the release commit is still to
+be made (see Status).
 
 ![routed layout](doc/layout.png)
 
@@ -100,6 +115,27 @@ Verdict of run 29: `SIGNOFF PASS mctf: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
 
 ## Status
+
+Release 1.2 (ECO 1, the `REVISION` register) is open. The patches, the
+change finder, the database edits, the route of the changed nets, the
+sign-off configuration `mctf_eco1` with its `[frozen]` table and ECO
+goals, and the targets are in place, and CI runs the patched RTL and bench.
+Trial run 30 on a copy of run 29's build (release 1.1's database) kept the
+ports, pins, pin order, outline, placement and clock tree, proved the final
+netlist equal to the patched RTL's synthesis and passed the RTL proof,
+gate-level simulation, LVS, slack and electrical checks, with hold +19.0 /
++16.0 / +7.7 ps at SS / TT / FF in both modes and setup +16.8 ps at SS, as
+release 1.1 has them. It failed on the grid (the new fill cells' supply) and
+the frozen list (fill cells named in it), both mended since, on the record
+(no row yet) and on 18 corner-spacing violations that the route of the
+changed nets left (routing and drc). Three attempts at that route failed
+(`runs/30-eco1-revision.rst`), so `nets_rerouted` stands in
+`signoff/pending` (best 123 nets) and the ECO falls back to rerouting every
+signal net. Next: the fallback on the trial database, then the clean
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of the release commit
+(about 5 h 30 min with the fallback) and `make release`. The hold ECO's
+round control (`flow/eco_rounds.py`) now opens with one line; its options
+and steps are described below and in the run records.
 
 Release 1.1 is commit `276d036`, built by run 29 from a clean checkout
 (`make signoff` and then `make release`, both `SIGNOFF PASS`). The record
@@ -196,20 +232,24 @@ Closed:
 
 Open:
 
-* An ECO that routes only what it changed: three attempts did not serve
-  (`runs/26-incremental-eco.rst`). Run 15 destroyed the wires of the nets on
-  the pins that stopped the router (DRT-1231) and tried again, and found a
-  new pin each time. Run 26's first trial checked every kept wire against
-  the pins' access points first and still stopped on three scan pins of
-  flops that the ECO had not touched, after 43 min and at the full route's
-  memory (47 GB). Its second trial, keeping the first route's pin access and
-  giving each changed cell a placed twin's, found no twin for 287 of 1,960
-  changed cells. The full reroute stays, with the higher hold aim (run 29:
-  one reroute of every signal net, 73.3 min). Not yet tried: routing the
-  changed nets in a session read from the DEF with every other net made
-  special (its wires as special wires, so the router keeps them and
-  computes no access for them) and splicing the result back; it needs a
-  routed database and the machine's memory to itself.
+* Release 1.2: the ECO's fallback route, which rebuilds the wiring of every
+  signal net on the kept guides (`ECO1_ROUTE=full`), has not run on ECO 1;
+  its check at SS, FF and TT may find hold at FF under 6 ps, since the same
+  reroute moved it by about 6 ps in the hold ECO (release 1.1: +7.7 ps). The
+  clean run of the release commit, `make release`, the hand-off views of
+  release 1.2 and their comparison with release 1.1's are still to be made.
+* An ECO that routes only what it changed (`signoff/pending`, goal
+  `nets_rerouted` of `mctf_eco1`). For the hold ECO, three attempts did not
+  serve (`runs/26-incremental-eco.rst`). For ECO 1 (`runs/30-eco1-revision.rst`):
+  the plain incremental route stopped on DRT-1231 at scan pins far from any
+  new cell and its violations did not fall (1,584 and 1,487 after two
+  passes, 47.5 min, 46.7 GB); the route with every other net held as
+  special wiring routes the changed nets clean in about 5 min at 10 GB, but
+  the router does not apply the M2 and M3 corner spacing against special
+  wiring, and run 30's sign-off found 18 such violations; releasing the held
+  nets that come that close and routing again found new ones in each of
+  five sessions. A way to enforce that rule against held wiring is the
+  missing piece.
 
 Known weaknesses, not sign-off items:
 
@@ -232,8 +272,18 @@ Known weaknesses, not sign-off items:
 * Release 1.0's hold at FF has 3.8 ps left inside the block (run 24), under
   the 6 ps that the sign-off now asks for.
 * Pictures 2, 4, 5, 7 and 10 tiles wide cannot meet 42.67 cycles a predict
-  tile at the worst offsets (bank budget), and the block has no format bit,
-  so a DMA built for the earlier window stream is not detected.
+  tile at the worst offsets (bank budget). Releases 1.0 and 1.1 have no
+  format bit, so a DMA built for the earlier window stream is not detected;
+  release 1.2's `REVISION.format` answers that once it is signed off.
+* ECO 1's change finder (`eco/changed_cones.py`) compares next states on
+  random patterns, not by proof: 19,530 registers whose logic synthesis
+  built otherwise agreed on 16,384 patterns and keep their gates. The
+  sign-off's equivalence check of the result against the patched RTL's
+  synthesis is the proof (passed in run 30). The same script pairs
+  registers that synthesis merged by one step of induction on random
+  values.
+* The patched bench adds the `REVISION` checks to the `registers` run,
+  since the bench already has the twelve runs that the sign-off allows.
 * Mutant survivors in control logic: `u_lift.tgt_tile_end` stuck at 0, and
   three in the sequencer's pass-end and clock-enable logic
   (`results_done_q`, `enable_b` under reset); the operand credits and the
@@ -274,22 +324,35 @@ eco1-bench`), the flow through global placement,
 `signoff run --early` on the placed database, the floorplan check and the
 gated-flop and SLVT check. Other targets: `make cases` regenerates the test
 cases from the model, `make cts`, `make grt`, `make route`, `make eco`,
-`make gds`, `make views`, `make clock-report`, `make four-state`, and
-`make signoff`: everything from a clean checkout to GDS, then the whole
-sign-off run (output in `build/signoff.log`) with the hand-off views and the
-project's own checks beside it. Run 29 took 4 h 42 min at `NUM_CORES=12`,
-of which 1 h 18 min in detailed routing and 1 h 39 min in the ECO's one
-round and its threshold-voltage step, and detailed routing needs about
-48 GB of memory (with swap), in the flow and in the ECO alike. The ECO
-(`flow/eco_rounds.py`) runs `ECO_ROUNDS` rounds and more while its check
-finds hold, slew or load short, up to `ECO_MAX_ROUNDS` (3), each a whole
-detailed route; after a round whose check is short only on slew or setup
-at SS it first tries the threshold-voltage step (`flow/eco_vt.tcl`), and
-it writes `5_eco.odb` for the final stage. `make eco`, `make final` and `make gds` run their step
-only when the content of its inputs has changed since it last ended well
-(`scripts/stage.py`), so they can be called again at no cost. `make unit-sizes` writes the size table by unit, and
+`make gds`, `make views`, `make clock-report`, `make four-state`, and the
+two sign-off targets. `make signoff` builds everything from a clean
+checkout: release 1.1's database, then ECO 1 on it (`eco/eco1.mk`: the
+patched copies, their synthesis, the changed cones, the edits, the route of
+the changed nets, the ECO's check at SS, FF and TT, the final stage and the
+GDS), and runs `signoff run signoff/mctf_eco1.toml` (output in
+`build/signoff-eco1.log`) with the hand-off views of the ECO's database
+(`build/flow/views-eco1`), the project's own checks on it, the check of the
+`[frozen]` list against the removed gates and the comparison of release
+1.1's views with the ECO's (`build/eco1_views_compare.txt`). `make
+signoff-base` signs off release 1.1's own database with
+`signoff/mctf.toml` (output in `build/signoff.log`). Run 29 (release 1.1)
+took 4 h 42 min at `NUM_CORES=12`, of which 1 h 18 min in detailed routing
+and 1 h 39 min in the hold ECO's one round and its threshold-voltage step,
+and detailed routing needs about 48 GB of memory (with swap), in the flow
+and in the hold ECO alike. The hold ECO (`flow/eco_rounds.py`) runs
+`ECO_ROUNDS` rounds and more while its check finds hold, slew or load
+short, up to `ECO_MAX_ROUNDS` (3), each a whole detailed route; after a
+round whose check is short only on slew or setup at SS it first tries the
+threshold-voltage step (`flow/eco_vt.tcl`), and it writes `5_eco.odb` for
+the final stage. ECO 1's route (`eco/route.py`, `ECO1_ROUTE=special`)
+needs about 10 GB. `make eco`, `make final`, `make gds` and the ECO 1
+stages run their step only when the content of its inputs has changed since
+it last ended well (`scripts/stage.py`), so they can be called again at no
+cost. `make unit-sizes` writes the size table by unit, and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make release` runs
-`signoff run signoff/mctf.toml --release` on the build that `make signoff`
-left (output in `build/signoff-release.log`) and lists the hand-off folder's
-files with their sizes; `make view-figures` prints the views' pins by edge
-and clock-port arcs for the integration notes.
+`signoff run signoff/mctf_eco1.toml --release` on the build that `make
+signoff` left (output in `build/signoff-eco1-release.log`), `make
+release-base` the same for release 1.1 (`build/signoff-release.log`), and
+each lists its hand-off folder's files with their sizes; `make
+view-figures` prints the views' pins by edge and clock-port arcs for the
+integration notes.
