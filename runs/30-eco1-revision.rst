@@ -155,6 +155,50 @@ coverage and mutants, and every goal: ``cells_moved`` 0, ``cells_resized``
 new nets with wires, 37 existing nets whose pins changed, 18 nets that went
 with the removed gates, and the 2 held nets of the second session).
 
+Against run 29 (release 1.1), from the two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 29
+     - run 30 (trial)
+   * - cells added, removed, moved, resized
+     - none
+     - 70, 18, 0, 0 (and 130 fill cells for 67)
+   * - nets routed again
+     - none
+     - 123 (every other wire kept)
+   * - hold, ``func`` and ``shift``, SS / TT / FF
+     - +19.0 / +16.0 / +7.7 ps
+     - +19.0 / +16.0 / +7.7 ps
+   * - setup, ``func``, SS / TT / FF
+     - +16.8 / +147.2 / +214.6 ps
+     - +16.8 / +146.9 / +214.5 ps
+   * - setup, ``shift``, SS / TT / FF
+     - +833.8 / +885.4 / +913.3 ps
+     - +833.8 / +885.4 / +913.3 ps
+   * - standard-cell area
+     - 21,411.0 um2
+     - 21,414.5 um2
+   * - wire
+     - 805,128 um
+     - 805,386 um
+   * - power at full load (sign-off)
+     - 125.2 mW
+     - 125.2 mW
+   * - idle and Haar ratios
+     - 5.10%, 61.63%
+     - not run (the own power-ratio run was not made in the trials)
+   * - ECO time
+     - hold ECO 98.7 min
+     - synthesis 5 min, change finder 0.5 min, edits 0.3 min, route 21
+       min (two sessions), check 6 min, final stage and GDS about 10 min
+   * - whole run
+     - 4 h 42 min from a clean checkout
+     - 1 h 37 min on top of the copied build (02:01 to 03:38 UTC), the
+       sign-off run 60 min of it
+
 Attempt 3 added a check of that rule to the route's session: after a clean
 route, any held net with an M2 or M3 corner within 20 nm of a routed
 shape's corner is routed again with the changed nets in another session.
@@ -204,7 +248,10 @@ to the 64th).
      - 3 (``_097007_``, ``_100217_``, ``_100287_``)
      - 7.6 min, 8.0 GB
 
-Every session routed its nets clean by the router's own rules, and every one
+After run 31 the script's shape walking was gathered into one function;
+its first two sessions on the same database then repeated run 31's exactly
+(the same violation counts and the same released nets). Every session
+routed its nets clean by the router's own rules, and every one
 left new corners within 20 nm of a held net, so the route did not converge
 within its five sessions (35 min) and wrote no database. The count does not
 fall (2, 7, 1, 4, 3), since each pass of the router also moves the changed
