@@ -138,7 +138,7 @@ verify:
 # CI: the RTL checks and the ECO's patched RTL and bench beside the flow
 # through global placement, then the early sign-off and the floorplan check
 # on the placed database.
-ci:
+ci: check-recipes
 	$(MAKE) --no-print-directory -j3 verify eco1-bench place
 	$(MAKE) --no-print-directory signoff-early check-floorplan check-cells
 
@@ -156,23 +156,23 @@ SIGNOFF_ARGS ?=
 FOUR_STATE_ARGS ?=
 define SIGNOFF_STEPS
 	mkdir -p build; status=0; \
-	signoff run $(1) --out build/$(2) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 & run=$$$$!; \
+	signoff run $(1) --out build/$(2) $(SIGNOFF_ARGS) > build/$(2).log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory power-ratios VARIANT=$(3) || { echo "own check power-ratios failed"; status=1; }; \
 	$(MAKE) --no-print-directory views VARIANT=$(3) || { echo "hand-off views failed"; status=1; }; \
 	$(MAKE) --no-print-directory unit-sizes VARIANT=$(3) > build/$(2)_unit_sizes.rst || { echo "unit sizes failed"; status=1; }; \
 	for check in check-floorplan check-cells scan-flush four-state; do \
-	  $(MAKE) --no-print-directory $$$$check VARIANT=$(3) PLACED_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
-	    || { echo "own check $$$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check VARIANT=$(3) PLACED_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
+	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report VARIANT=$(3) CLOCK_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
 	  CLOCK_SPEF=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.spef || status=1; \
-	for extra in $(4); do $(MAKE) --no-print-directory $$$$extra || { echo "$$$$extra failed"; status=1; }; done; \
-	wait $$$$run || status=1; \
+	for extra in $(4); do $(MAKE) --no-print-directory $$extra || { echo "$$extra failed"; status=1; }; done; \
+	wait $$run || status=1; \
 	tail -n 80 build/$(2).log; \
 	for failed in $(sort $(BASE_RESULTS)/5_eco.failed $(WORK_HOME)/results/asap7/mctf/$(3)/5_eco.failed); do \
-	  if [ -f $$$$failed ]; then echo "an ECO stage failed:"; cat $$$$failed; status=1; fi; \
+	  if [ -f $$failed ]; then echo "an ECO stage failed:"; cat $$failed; status=1; fi; \
 	done; \
-	exit $$$$status
+	exit $$status
 endef
 
 signoff-base: gds
@@ -180,6 +180,18 @@ signoff-base: gds
 
 signoff: eco1-gds
 	$(call SIGNOFF_STEPS,signoff/mctf_eco1.toml,signoff-eco1,eco1,eco1-except eco1-views-compare)
+
+# The sign-off and release recipes as the shell gets them, after $(call):
+# a shell variable must reach the shell as $name, never as $$name, which
+# the shell reads as its own process number and the letters after it
+.PHONY: check-recipes
+check-recipes:
+	mkdir -p build
+	$(file >build/recipes.sh,$(call SIGNOFF_STEPS,CONFIG,NAME,VARIANT,EXTRA)$(call RELEASE_STEPS,CONFIG,NAME,VIEWS))
+	@if grep -n '\$$\$$' build/recipes.sh; then echo "check-recipes: a recipe passes \$$\$$ to the shell"; exit 1; fi
+	@grep -q 'wait \$$run' build/recipes.sh && grep -q 'exit \$$status' build/recipes.sh || \
+	  { echo "check-recipes: the recipes' wait and exit lines are not as expected"; exit 1; }
+	@echo "check-recipes: the shell gets \$$run, \$$status and the loop variables"
 
 # Clock insertion delay and skew, one corner a session
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb

@@ -39,7 +39,7 @@ define RELEASE_STEPS
 	test -d $(3) || { echo "release: no hand-off folder $(3)"; exit 1; }; \
 	(cd $(3) && find . -type f -printf '%P\t%s\n' | LC_ALL=C sort) > build/$(2)_handoff_contents.tsv; \
 	cat build/$(2)_handoff_contents.tsv; \
-	exit $$$$status
+	exit $$status
 endef
 
 release:
