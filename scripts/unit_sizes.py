@@ -38,7 +38,9 @@ FLOW = (
     (re.compile(r"(place\d+|rebuffer\d+|wire\d+|load_slew\d+|eco\d*_slew_\d+|clone\d+|max_cap\d+|max_length\d+)$"), "timing and slew repair cells"),
     (re.compile(r"_\d+__\d+$"), "tie-cell copies"),
 )
-SYNTHESIS = re.compile(r"_\d+_$")
+# Synthesis gates, and those that a functional ECO copied in from a new
+# synthesis under its own prefix (eco1__NNN_)
+SYNTHESIS = re.compile(r"(eco\d+_)?_\d+_$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(L|R|SL)$")
 
 CONNECTED = "logic between units"
