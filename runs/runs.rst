@@ -299,10 +299,19 @@ tree; area is the standard-cell area over the core.
      - 
      - see the record
      - see the record
+   * - 32
+     - ``0b24101``, from a clean checkout (ECO 1, release 1.2 candidate)
+     - whole flow (release 1.1's database, byte for byte run 29's), ECO 1 with the full reroute (62.0 min, 46.7 GB), ECO check, final stage, GDS once, whole sign-off run of ``mctf_eco1``: ``SIGNOFF OPEN``, 28 passed, open goal ``nets_rerouted`` (63,693); ``make signoff`` exited 2 on faults of its recipe, own checks then by hand; 5 h 28 min to the verdict at 12 threads
+     - +18.5 (SS, sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 157,159 cells (70 added, 18 removed, 0 moved), 21,414.5 um2; ``SIGNOFF OPEN``, 28 passed
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``), and ``release-1.0.rst`` and
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``), and ``release-1.0.rst`` and
 ``release-1.1.rst`` for the releases.

@@ -23,13 +23,14 @@ run 27 needed three rounds and still failed. The figures below are run 29's
 `signoff-base` and `release` targets) and change documents and records; the
 base flow's scripts are those of `276d036` but for the opening line of
 `flow/eco_rounds.py`, which changes no database. Figures of ECO 1 come from
-trial runs 30 (`6eed752`) and 31.
+run 32, a clean `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of
+`0b24101` (`runs/32-release-1.2.rst`), and trial runs 30 and 31.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
-| 1.2 | not yet | trials 30 and 31 (`runs/30-eco1-revision.rst`) on a copy of run 29's build | trial 30: `SIGNOFF FAIL mctf_eco1`, 25 passed (frozen and grid, mended since; routing and drc, corner spacing next to the changed nets; record). No clean run yet |
+| 1.2 | not yet | 32 (`runs/32-release-1.2.rst`), a clean run of `0b24101`; trials 30 and 31 (`runs/30-eco1-revision.rst`) | run 32: `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (pending); hold +18.2 / +15.3 / +7.3 ps at SS / TT / FF, setup +18.5 ps at SS; `make signoff` itself exited 2 (faults of its recipe, mended since), so a clean run of the mended commit is still to be made |
 
 Run 27, the clean build of the earlier candidate `eeea578` (before the
 threshold-voltage step), gave `SIGNOFF FAIL` and was not released
@@ -43,12 +44,19 @@ signoff` exits 0.
 register at 0x18 (window-stream format and a four-bit layout revision from
 tie cells) as a functional ECO on release 1.1's routed layout, with every
 cell of release 1.1 kept in place (`eco/`, `signoff/mctf_eco1.toml`,
-`runs/30-eco1-revision.rst`). Trial run 30, on a copy of run 29's build,
-gave `SIGNOFF FAIL mctf_eco1: 25 passed` (70 cells added, 18 removed, 0
-moved, hold +7.7 ps at FF, setup +16.8 ps at SS); routing only the changed
-nets failed in three attempts, so the ECO now reroutes every signal net,
-which has not run yet, and the clean run of the release commit is still to
-be made (see Status).
+`runs/30-eco1-revision.rst`, `runs/32-release-1.2.rst`). Routing only the
+changed nets failed in three attempts, so the ECO reroutes every signal
+net on the kept guides. Run 32, the clean `make signoff` of `0b24101`,
+rebuilt release 1.1's database byte for byte as run 29 did and gave
+`SIGNOFF OPEN mctf_eco1: 28 passed; open: goals`: 70 cells added, 18
+removed, 0 moved, 0 resized; 63,693 nets rerouted against the goal of 191,
+the one open item (`signoff/pending`); hold +18.2 / +15.3 / +7.3 ps at SS
+/ TT / FF in both modes and setup +18.5 ps at SS. `make signoff` itself
+exited 2: its recipe passed `$$` to the shell, so it skipped four own
+checks and did not wait for the sign-off run, and the size table stopped
+on the ECO's gates. Both are mended, the skipped checks passed by hand on
+the same build, and a clean run of the mended commit is still to be made
+(see Status).
 
 ![routed layout](doc/layout.png)
 
@@ -117,23 +125,28 @@ antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
 ## Status
 
 Release 1.2 (ECO 1, the `REVISION` register) is open. The patches, the
-change finder, the database edits, the route of the changed nets, the
-sign-off configuration `mctf_eco1` with its `[frozen]` table and ECO
-goals, and the targets are in place, and CI runs the patched RTL and bench.
-Trial run 30 on a copy of run 29's build (release 1.1's database) kept the
-ports, pins, pin order, outline, placement and clock tree, proved the final
-netlist equal to the patched RTL's synthesis and passed the RTL proof,
-gate-level simulation, LVS, slack and electrical checks, with hold +19.0 /
-+16.0 / +7.7 ps at SS / TT / FF in both modes and setup +16.8 ps at SS, as
-release 1.1 has them. It failed on the grid (the new fill cells' supply) and
-the frozen list (fill cells named in it), both mended since, on the record
-(no row yet) and on 18 corner-spacing violations that the route of the
-changed nets left (routing and drc). Three attempts at that route failed
-(`runs/30-eco1-revision.rst`), so `nets_rerouted` stands in
-`signoff/pending` (best 123 nets) and the ECO falls back to rerouting every
-signal net. Next: the fallback on the trial database, then the clean
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of the release commit
-(about 5 h 30 min with the fallback) and `make release`. The hold ECO's
+change finder, the database edits, the route, the sign-off configuration
+`mctf_eco1` with its `[frozen]` table and ECO goals, and the targets are in
+place, and CI runs the patched RTL and bench. Run 32, `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean checkout of `0b24101`
+(`runs/32-release-1.2.rst`), rebuilt release 1.1's database byte for byte
+as run 29's, applied the ECO with the full reroute (62.0 min, 46.7 GB) and
+gave `SIGNOFF OPEN mctf_eco1 (not signed off): 28 passed; open: goals`.
+Every check passed, among them frozen (ports, pins, pin order, outline,
+placement and clock tree kept, the 18 removed gates the only changes),
+equivalence with the patched RTL's synthesis, routing, DRC, LVS, slack and
+electrical, and 20 of 21 goals; the open one is `nets_rerouted` (63,693,
+at most 191), listed in `signoff/pending` because three attempts at
+routing only the changed nets failed (`runs/30-eco1-revision.rst`, best
+123 nets in trial run 30). `make signoff` exited 2 on two faults of its own
+recipe (macros that passed `$$` to the shell after `$(call)`, and the size
+table's names), mended in `f5ef81d` and `6531627` with a check of the
+expanded recipes in `make ci`; the own checks that it skipped (floorplan,
+cells, scan flush, four-state run, the `[frozen]` list, the views
+comparison) then ran by hand on the same build and passed. Next: the clean
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of a commit with both
+mends (about 5 h 30 min) and `make release`, which with the open goal gives
+no `SIGNOFF PASS` (the release bars allow nothing open). The hold ECO's
 round control (`flow/eco_rounds.py`) now opens with one line; its options
 and steps are described below and in the run records.
 
@@ -151,7 +164,7 @@ the rotator's `row_samples` and -23.8 ps from `res_ready` to the result row
 counter, both named in its record. The RTL, the testbench and the test
 cases are locked beside the limits (`rtl/`, `tb/`, `tests/cases/`), so
 no later change touches them; items that may stay open are kept in
-`signoff/pending`, which is empty.
+`signoff/pending`, which holds one row, ECO 1's `nets_rerouted`.
 
 What release 1.1 changed against release 1.0 (`rtl/` and `constraints/`
 are the same):
@@ -232,12 +245,10 @@ Closed:
 
 Open:
 
-* Release 1.2: the ECO's fallback route, which rebuilds the wiring of every
-  signal net on the kept guides (`ECO1_ROUTE=full`), has not run on ECO 1;
-  its check at SS, FF and TT may find hold at FF under 6 ps, since the same
-  reroute moved it by about 6 ps in the hold ECO (release 1.1: +7.7 ps). The
-  clean run of the release commit, `make release`, the hand-off views of
-  release 1.2 and their comparison with release 1.1's are still to be made.
+* Release 1.2: run 32 gave `SIGNOFF OPEN mctf_eco1` with the one pending
+  goal, but its `make signoff` exited 2 on faults of the recipe, mended
+  since; the clean run of a commit with the mends, ending with `make
+  signoff` exit 0, is still to be made, and `make release` after it.
 * An ECO that routes only what it changed (`signoff/pending`, goal
   `nets_rerouted` of `mctf_eco1`). For the hold ECO, three attempts did not
   serve (`runs/26-incremental-eco.rst`). For ECO 1 (`runs/30-eco1-revision.rst`):
@@ -317,7 +328,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants`
+It first checks the sign-off and release recipes as the shell gets them
+(`make check-recipes`), then runs `signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants`
 (the bench, coverage and mutants), `signoff run signoff/mctf_eco1.toml
 --only lock,design,bench` on the ECO's patched RTL and bench (`make
 eco1-bench`), the flow through global placement,
@@ -339,13 +351,15 @@ signoff-base` signs off release 1.1's own database with
 took 4 h 42 min at `NUM_CORES=12`, of which 1 h 18 min in detailed routing
 and 1 h 39 min in the hold ECO's one round and its threshold-voltage step,
 and detailed routing needs about 48 GB of memory (with swap), in the flow
-and in the hold ECO alike. The hold ECO (`flow/eco_rounds.py`) runs
+and in the hold ECO and ECO 1's route alike. The hold ECO (`flow/eco_rounds.py`) runs
 `ECO_ROUNDS` rounds and more while its check finds hold, slew or load
 short, up to `ECO_MAX_ROUNDS` (3), each a whole detailed route; after a
 round whose check is short only on slew or setup at SS it first tries the
 threshold-voltage step (`flow/eco_vt.tcl`), and it writes `5_eco.odb` for
-the final stage. ECO 1's route (`eco/route.py`, `ECO1_ROUTE=special`)
-needs about 10 GB. `make eco`, `make final`, `make gds` and the ECO 1
+the final stage. ECO 1's route (`eco/route.py`) rebuilds every signal
+net's wiring (`ECO1_ROUTE=full`, 62.0 min and 46.7 GB in run 32);
+`ECO1_ROUTE=special`, the route of the changed nets with every other net
+held, needs about 10 GB and leaves corner-spacing violations. `make eco`, `make final`, `make gds` and the ECO 1
 stages run their step only when the content of its inputs has changed since
 it last ended well (`scripts/stage.py`), so they can be called again at no
 cost. `make unit-sizes` writes the size table by unit, and
