@@ -32,13 +32,33 @@ clock tree of release 1.1 (the sign-off's frozen check), and adds 70 cells
 on former fill sites next to the register file. The four layout bits come
 from tie-cell pairs (``u_regfile.gen_layout[N].u_bit.u_high`` and
 ``u_low``), so a later metal-only change can move a bit from one cell to
-the other. The sign-off's frozen check of trial run 30 found the ports,
-pins, pin order, outline, placement and clock tree as release 1.1 has them,
-and only the internal read path of the register port changes. The hand-off
-views of release 1.2 and their comparison with release 1.1's
-(``make eco1-views-compare``, which lists the LEF lines, pins and Liberty
-arcs that moved) come from the clean run of the release commit, which has
-not been made yet; until then the figures below are release 1.1's.
+the other. In run 32, the clean build of the ECO (``runs/32-release-1.2.rst``),
+the sign-off's frozen check found the ports, pins, pin order, outline,
+placement and clock tree as release 1.1 has them. Since the ECO's route
+rebuilt the wiring of every signal net on the kept guides, 63,693 nets
+have new wiring, and the top sees that in the views. The run's own
+comparison of release 1.1's views with the ECO's (``make
+eco1-views-compare``, run 32 on the same build) gave:
+
+* Abstract LEF: the 1,051 pins are the same, shape for shape, and so are
+  the outline and the reserved M7 tracks; the obstructions differ (37,793
+  lines in release 1.1, 37,957 in the ECO's), since the abstract writer's
+  occupied areas follow the new wiring, for example a gap at x = 114.75 to
+  115.40 um, y = 247.86 um near the new cells.
+* Liberty: 3,410 of 3,430 timing tables moved at SS, 3,414 at TT and 3,405
+  at FF. The largest changes are on ``scan_en`` against ``cfg_clk``
+  (setup up to 10.1 ps at SS, 11.2 ps at TT and 13.0 ps at FF); on data
+  ports they reach about 5 ps (``win_data[85]`` setup 4.8 ps at SS,
+  ``tgt_data[69]`` hold 5.2 ps at TT, ``reg_rdata[22]`` clock-to-output
+  4.5 ps at SS). One pin capacitance moved: ``cfg_clk``, 3.8972 to 3.8951
+  fF at SS. The top should read release 1.2's Liberty views and SPEF
+  again, not release 1.1's.
+
+Release 1.2 is not yet signed off: run 32 gave ``SIGNOFF OPEN`` with the
+one pending goal ``nets_rerouted`` (see the README), and hold inside the
+block is +18.2 / +15.3 / +7.3 ps at SS / TT / FF (release 1.1: +19.0 /
++16.0 / +7.7 ps), setup +18.5 ps at SS. The figures in the sections below
+are release 1.1's (run 29) unless they name run 32.
 
 Outline and pins
 ----------------

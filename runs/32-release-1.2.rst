@@ -92,6 +92,48 @@ which is committed from this run.
   99.29% of branches), macros, gatesim 24 of 24, parasitics, corners,
   power (125.2 mW), ir (1.23%, 8.62 mV), exceptions, constrained, sdc.
 
+``make release`` on the same build (10:03 to 11:05 UTC, started 8 min
+after the sign-off run so that its record check would read the rows that
+``--record`` wrote at 10:55): ``SIGNOFF FAIL mctf_eco1 (not signed off): 29
+passed; failed: goals; not applicable: antenna, rebuilt, levels,
+faults``. The release bars allow nothing open, so the pending goal
+``nets_rerouted`` fails there; the record check passed (43 of 43 figures
+against the ``mctf_eco1`` rows of ``runs/signoff.csv``), and every other
+check passed. The target then listed the hand-off folder
+(``build/flow/views-eco1``) and exited 2 on the same ``exit`` fault as
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes, release 1.2 candidate (run 32)
+     - bytes, release 1.1 (run 29)
+   * - ``6_final.gds``
+     - 202,427,650
+     - 202,412,012
+   * - ``6_final.spef``
+     - 250,231,765
+     - 250,207,143
+   * - ``6_final.v``
+     - 19,028,608
+     - 19,021,660
+   * - ``6_views.sdc``, ``func.sdc``, ``shift.sdc``
+     - 371,480, 5,153, 4,555
+     - the same
+   * - ``mctf.lef``
+     - 2,159,249
+     - 2,152,512
+   * - ``mctf_fast.lib``, ``mctf_slow.lib``, ``mctf_typ.lib``
+     - 624,235, 625,183, 624,624
+     - 624,230, 625,183, 624,625
+   * - ``power/activity/*.saif`` (haar, idle, workload)
+     - 81,078,012, 77,153,157, 86,629,864
+     - 81,062,311, 77,137,582, 86,613,823
+   * - ``power/*.rpt``, ``power/manifest.json``
+     - 2,120, 2,120, 713, 2,130; 1,755
+     - 2,120, 2,120, 713, 2,130; 1,757
+
 Faults of ``make signoff`` in this run
 --------------------------------------
 
@@ -138,7 +180,14 @@ Own checks on the ECO's final database:
 * unit sizes: 157,159 cells and 21,414.5 um2, the ECO's gates with the
   register file and bridge;
 * ``[frozen]`` list: matches the 18 removed cells;
-* views comparison of release 1.1's and the ECO's views: not finished when this record was first committed (it makes release 1.1's views and their power run first).
+* views comparison (``eco/compare_views.py`` on release 1.1's views, made
+  from this build's base database, and the ECO's): LEF differs (65,803 and
+  65,967 lines), all in the obstructions; 1,051 pins, 0 differ. Liberty
+  tables moved: 3,410 of 3,430 at SS (largest 10.1 ps, ``scan_en`` setup
+  against ``cfg_clk``), 3,414 at TT (11.2 ps), 3,405 at FF (13.0 ps); data
+  ports up to about 5 ps; one pin capacitance moved (``cfg_clk``, 0.0021
+  fF). The compare ran from the script on the finished views while the
+  target's power run of release 1.1's views was still going (11:14 UTC).
 
 Before and after
 ----------------

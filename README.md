@@ -56,7 +56,12 @@ exited 2: its recipe passed `$$` to the shell, so it skipped four own
 checks and did not wait for the sign-off run, and the size table stopped
 on the ECO's gates. Both are mended, the skipped checks passed by hand on
 the same build, and a clean run of the mended commit is still to be made
-(see Status).
+(see Status). `make release` on run 32's build gave `SIGNOFF FAIL
+mctf_eco1: 29 passed; failed: goals`, the pending goal, since the release
+bars allow nothing open (record check 43 of 43). Against release 1.1's
+views the ECO's abstract LEF has the same 1,051 pins and outline and other
+obstructions, and most Liberty tables moved by up to 13 ps, since every
+net was rerouted (`doc/integration.rst`).
 
 ![routed layout](doc/layout.png)
 
