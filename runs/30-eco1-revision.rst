@@ -267,28 +267,33 @@ at the sign-off), and that route with the corner-spacing release (no
 convergence). The goal ``nets_rerouted`` stands in ``signoff/pending`` with
 its best figure (123, run 30) and this cause, and the ECO falls back to the
 hold ECO's method, a reroute of every signal net on the kept guides
-(``ECO1_ROUTE=full``, the default). That fallback has not run on this ECO
-yet; in run 29 the same reroute of the hold ECO took 73.3 min at 47.8 GB and
-moved hold at FF by about 6 ps, so the ECO's check after it (6 ps of hold at
-every corner) may come out short at FF, where release 1.1 has 7.7 ps.
-``make signoff`` then still runs the sign-off and fails at its end on
-``5_eco.failed``.
+(``ECO1_ROUTE=full``, the default). In run 29 the same reroute of the
+hold ECO took 73.3 min at 47.8 GB and moved hold at FF by about 6 ps, so
+the ECO's check after it (6 ps of hold at every corner) could have come out
+short at FF, where release 1.1 has 7.7 ps; ``make signoff`` would then still
+run the sign-off and fail at its end on ``5_eco.failed``. A trial of the
+fallback on this copy was stopped after 36 min, when the clean run 32 reached
+its own detailed route and the two routes together would not fit in memory.
+Run 32 then ran it on the clean build: 62.0 min, 46.7 GB, hold at FF +7.3
+ps (``32-release-1.2.rst``).
 
 Whether the hold ECO could use the route of the changed nets: attempt 2
 routes a change of tens of cells in about 5 min at 10 GB where the full
 route needs 75 min at 48 GB, and its cost grows with the routed nets, not
 with the design. The hold ECO changes about 13,700 nets, and the router's
 blind spot for corner spacing against special wiring would leave violations
-next to many of them; until that rule can be enforced against held wiring,
-neither ECO can use it.
+next to many of them, each costing a further session (in the hundreds with
+thousands of new cells spread over the core); until that rule can be
+enforced against held wiring, neither ECO can use it. It has not been tried
+on the hold ECO.
 
 What was not run
 ----------------
 
-* The clean ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of the
-  release commit, the release run and the hand-off views of release 1.2
-  (with their comparison against release 1.1's views): all are still to be
-  made, after the fallback route has been judged.
+* The clean ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``, the
+  release run and the hand-off views with their comparison against release
+  1.1's: made afterwards by run 32 with the fallback route
+  (``32-release-1.2.rst``).
 * The own checks of ``make signoff`` on the ECO's database (power ratios,
   clock report, floorplan and cell checks, scan flush) ran on neither trial;
   the four-state run on the patched RTL passed (``make four-state
@@ -297,9 +302,3 @@ What was not run
   inherit ``make -o``, started the base flow again in the copied build
   folder and was stopped at its detailed route; synthesis, floorplan,
   placement and the clock tree came out byte for byte as run 29's.
-The hold ECO of releases 1.0 and 1.1 changes thousands of cells (run 29:
-6,567 hold buffers and 13,678 touched nets). The special-net route itself
-does not depend on the count, but each held net that ends in a violation
-costs a further session, and with thousands of new cells spread over the
-core that count would be in the hundreds; its routing memory and time grow
-with the routed nets, not with the design. It has not been tried there.
