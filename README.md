@@ -269,6 +269,10 @@ Open:
 
 Known weaknesses, not sign-off items:
 
+* ECO 1's route rebuilds every signal net (63,693 nets with new wiring in
+  run 32), so the top sees new Liberty views (tables moved by up to 13 ps)
+  and new obstructions in the LEF for a change of 70 cells; hold at FF is
+  +7.3 ps there, 1.3 ps over the goal.
 * Hold at FF, +7.7 ps in run 29, is 1.7 ps over the 6 ps goal: the ECO
   aims at 14 ps, and its full reroute takes about 6 to 7 ps of that. The
   worst FF hold path ends at a window bank's address pin, whose SRAM
