@@ -186,8 +186,7 @@ signoff: eco1-gds
 # the shell reads as its own process number and the letters after it
 .PHONY: check-recipes
 check-recipes:
-	mkdir -p build
-	$(file >build/recipes.sh,$(call SIGNOFF_STEPS,CONFIG,NAME,VARIANT,EXTRA)$(call RELEASE_STEPS,CONFIG,NAME,VIEWS))
+	$(shell mkdir -p build)$(file >build/recipes.sh,$(call SIGNOFF_STEPS,CONFIG,NAME,VARIANT,EXTRA)$(call RELEASE_STEPS,CONFIG,NAME,VIEWS))
 	@if grep -n '\$$\$$' build/recipes.sh; then echo "check-recipes: a recipe passes \$$\$$ to the shell"; exit 1; fi
 	@grep -q 'wait \$$run' build/recipes.sh && grep -q 'exit \$$status' build/recipes.sh || \
 	  { echo "check-recipes: the recipes' wait and exit lines are not as expected"; exit 1; }
