@@ -32,13 +32,15 @@ clock tree of release 1.1 (the sign-off's frozen check), and adds 70 cells
 on former fill sites next to the register file. The four layout bits come
 from tie-cell pairs (``u_regfile.gen_layout[N].u_bit.u_high`` and
 ``u_low``), so a later metal-only change can move a bit from one cell to
-the other. In run 32, the clean build of the ECO (``runs/32-release-1.2.rst``),
-the sign-off's frozen check found the ports, pins, pin order, outline,
+the other. In run 33, the clean build of release 1.2 from commit
+``0da0d60`` (``runs/33-release-1.2.rst``; its databases are byte for byte
+those of run 32, ``runs/32-release-1.2.rst``), the sign-off's frozen check
+found the ports, pins, pin order, outline,
 placement and clock tree as release 1.1 has them. Since the ECO's route
 rebuilt the wiring of every signal net on the kept guides, 63,693 nets
 have new wiring, and the top sees that in the views. The run's own
 comparison of release 1.1's views with the ECO's (``make
-eco1-views-compare``, run 32 on the same build) gave:
+eco1-views-compare``, inside ``make signoff`` of run 33; run 32 gave the same) gave:
 
 * Abstract LEF: the 1,051 pins are the same, shape for shape, and so are
   the outline and the reserved M7 tracks; the obstructions differ (37,793
@@ -54,11 +56,12 @@ eco1-views-compare``, run 32 on the same build) gave:
   fF at SS. The top should read release 1.2's Liberty views and SPEF
   again, not release 1.1's.
 
-Release 1.2 is not yet signed off: run 32 gave ``SIGNOFF OPEN`` with the
-one pending goal ``nets_rerouted`` (see the README), and hold inside the
-block is +18.2 / +15.3 / +7.3 ps at SS / TT / FF (release 1.1: +19.0 /
-+16.0 / +7.7 ps), setup +18.5 ps at SS. The figures in the sections below
-are release 1.1's (run 29) unless they name run 32.
+Release 1.2 is not signed off: run 33 gave ``SIGNOFF OPEN mctf_eco1`` with
+the one pending goal ``nets_rerouted`` (see the README), and every other
+check and goal passed. Hold inside the block is +18.2 / +15.3 / +7.3 ps at
+SS / TT / FF in both modes (release 1.1: +19.0 / +16.0 / +7.7 ps), setup
++18.5 ps at SS. The figures in the sections below are release 1.1's (run
+29) unless they name run 32 or 33.
 
 Outline and pins
 ----------------

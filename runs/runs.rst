@@ -309,9 +309,19 @@ tree; area is the standard-cell area over the core.
      - 0 router violations
      - 157,159 cells (70 added, 18 removed, 0 moved), 21,414.5 um2; ``SIGNOFF OPEN``, 28 passed
 
+   * - 33
+     - ``0da0d60``, from a clean checkout (release 1.2)
+     - the same as run 32, with the mended recipe: release 1.1's database and ECO 1's, both byte for byte run 32's, full reroute 71.8 min (66.5 in the router) at 46.7 GB, whole sign-off run of ``mctf_eco1``: ``SIGNOFF OPEN``, 28 passed, open goal ``nets_rerouted`` (63,693); every own check passed, ``make signoff`` exited 0; ``make release``: ``SIGNOFF FAIL`` on the pending goal under the release bars, record 43 of 43
+     - +18.5 (SS, sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 157,159 cells (70 added, 18 removed, 0 moved), 21,414.5 um2; ``SIGNOFF OPEN``, 28 passed
+
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``), and ``release-1.0.rst`` and
-``release-1.1.rst`` for the releases.
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``), and ``release-1.0.rst``,
+``release-1.1.rst`` and ``release-1.2.rst`` for the releases.

@@ -22,15 +22,18 @@ run 27 needed three rounds and still failed. The figures below are run 29's
 `276d036` add ECO 1 (`eco/`, `signoff/mctf_eco1.toml`, the `signoff`,
 `signoff-base` and `release` targets) and change documents and records; the
 base flow's scripts are those of `276d036` but for the opening line of
-`flow/eco_rounds.py`, which changes no database. Figures of ECO 1 come from
-run 32, a clean `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of
-`0b24101` (`runs/32-release-1.2.rst`), and trial runs 30 and 31.
+`flow/eco_rounds.py`, which changes no database. Figures of ECO 1
+(release 1.2) come from run 33, the clean `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` of the release commit `0da0d60`
+(`runs/33-release-1.2.rst`, `runs/release-1.2.rst`), whose databases are
+byte for byte those of run 32 (`0b24101`, `runs/32-release-1.2.rst`), and
+trial runs 30 and 31.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
-| 1.2 | not yet | 32 (`runs/32-release-1.2.rst`), a clean run of `0b24101`; trials 30 and 31 (`runs/30-eco1-revision.rst`) | run 32: `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (pending); hold +18.2 / +15.3 / +7.3 ps at SS / TT / FF, setup +18.5 ps at SS; `make signoff` itself exited 2 (faults of its recipe, mended since), so a clean run of the mended commit is still to be made |
+| 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`); before it run 32 (`runs/32-release-1.2.rst`) and trials 30 and 31 (`runs/30-eco1-revision.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191; pending after three failed attempts at routing only the changed nets); release run `SIGNOFF FAIL`, 29 passed, the same goal failed under the release bars. Hold +18.2 / +15.3 / +7.3 ps at SS / TT / FF, setup +18.5 ps at SS. Not signed off |
 
 Run 27, the clean build of the earlier candidate `eeea578` (before the
 threshold-voltage step), gave `SIGNOFF FAIL` and was not released
@@ -38,30 +41,32 @@ threshold-voltage step), gave `SIGNOFF FAIL` and was not released
 `git checkout 473bbc0` and `make signoff` (which there ends with an error
 from its unit-size report, fixed in `319345f`, after the sign-off itself
 has passed); release 1.1 from `276d036` in the same way, where `make
-signoff` exits 0.
+signoff` exits 0 (at that commit `make signoff` signs off release 1.1's
+own database); release 1.2 from `0da0d60`, where `make signoff` builds
+release 1.1's database, applies ECO 1 and signs off `mctf_eco1`.
 
-**Release 1.2 is not yet signed off.** It adds a read-only `REVISION`
-register at 0x18 (window-stream format and a four-bit layout revision from
-tie cells) as a functional ECO on release 1.1's routed layout, with every
-cell of release 1.1 kept in place (`eco/`, `signoff/mctf_eco1.toml`,
-`runs/30-eco1-revision.rst`, `runs/32-release-1.2.rst`). Routing only the
-changed nets failed in three attempts, so the ECO reroutes every signal
-net on the kept guides. Run 32, the clean `make signoff` of `0b24101`,
-rebuilt release 1.1's database byte for byte as run 29 did and gave
-`SIGNOFF OPEN mctf_eco1: 28 passed; open: goals`: 70 cells added, 18
-removed, 0 moved, 0 resized; 63,693 nets rerouted against the goal of 191,
-the one open item (`signoff/pending`); hold +18.2 / +15.3 / +7.3 ps at SS
-/ TT / FF in both modes and setup +18.5 ps at SS. `make signoff` itself
-exited 2: its recipe passed `$$` to the shell, so it skipped four own
-checks and did not wait for the sign-off run, and the size table stopped
-on the ECO's gates. Both are mended, the skipped checks passed by hand on
-the same build, and a clean run of the mended commit is still to be made
-(see Status). `make release` on run 32's build gave `SIGNOFF FAIL
-mctf_eco1: 29 passed; failed: goals`, the pending goal, since the release
-bars allow nothing open (record check 43 of 43). Against release 1.1's
-views the ECO's abstract LEF has the same 1,051 pins and outline and other
-obstructions, and most Liberty tables moved by up to 13 ps, since every
-net was rerouted (`doc/integration.rst`).
+**Release 1.2 is commit `0da0d60`, built by run 33; it is not signed
+off.** It adds a read-only `REVISION` register at 0x18 (window-stream
+format and a four-bit layout revision from tie cells) as a functional ECO
+on release 1.1's routed layout, with every cell of release 1.1 kept in
+place (`eco/`, `signoff/mctf_eco1.toml`, `runs/release-1.2.rst`,
+`runs/33-release-1.2.rst`). Routing only the changed nets failed in three
+attempts (`runs/30-eco1-revision.rst`), so the ECO reroutes every signal
+net on the kept guides, and its goal `nets_rerouted` stays open in
+`signoff/pending`; the release went on with that item open, as the
+fallback for three failed attempts provides. Run 33, `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean checkout of `0da0d60`,
+rebuilt release 1.1's database and then the ECO's, each byte for byte as
+run 32 had, and gave `SIGNOFF OPEN mctf_eco1 (not signed off): 28 passed;
+open: goals` with every own check passed: 70 cells added, 18 removed, 0
+moved, 0 resized; 63,693 nets rerouted against the goal of 191, the one
+open item; hold +18.2 / +15.3 / +7.3 ps at SS / TT / FF in both modes and
+setup +18.5 ps at SS; `make signoff` ended at 17:41 UTC with exit 0 (its output has no error line from make, which make writes for any recipe that fails). `make release` on its build gave
+`SIGNOFF FAIL mctf_eco1: 29 passed; failed: goals`, the pending goal alone,
+since the release bars allow nothing open (record check 43 of 43). Against
+release 1.1's views the ECO's abstract LEF has the same 1,051 pins and
+outline and other obstructions, and most Liberty tables moved by up to 13
+ps, since every net was rerouted (`doc/integration.rst`).
 
 ![routed layout](doc/layout.png)
 
@@ -129,31 +134,29 @@ antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
 
 ## Status
 
-Release 1.2 (ECO 1, the `REVISION` register) is open. The patches, the
-change finder, the database edits, the route, the sign-off configuration
-`mctf_eco1` with its `[frozen]` table and ECO goals, and the targets are in
-place, and CI runs the patched RTL and bench. Run 32, `make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean checkout of `0b24101`
-(`runs/32-release-1.2.rst`), rebuilt release 1.1's database byte for byte
-as run 29's, applied the ECO with the full reroute (62.0 min, 46.7 GB) and
-gave `SIGNOFF OPEN mctf_eco1 (not signed off): 28 passed; open: goals`.
-Every check passed, among them frozen (ports, pins, pin order, outline,
-placement and clock tree kept, the 18 removed gates the only changes),
-equivalence with the patched RTL's synthesis, routing, DRC, LVS, slack and
-electrical, and 20 of 21 goals; the open one is `nets_rerouted` (63,693,
-at most 191), listed in `signoff/pending` because three attempts at
-routing only the changed nets failed (`runs/30-eco1-revision.rst`, best
-123 nets in trial run 30). `make signoff` exited 2 on two faults of its own
-recipe (macros that passed `$$` to the shell after `$(call)`, and the size
-table's names), mended in `f5ef81d` and `6531627` with a check of the
-expanded recipes in `make ci`; the own checks that it skipped (floorplan,
-cells, scan flush, four-state run, the `[frozen]` list, the views
-comparison) then ran by hand on the same build and passed. Next: the clean
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` of a commit with both
-mends (about 5 h 30 min) and `make release`, which with the open goal gives
-no `SIGNOFF PASS` (the release bars allow nothing open). The hold ECO's
-round control (`flow/eco_rounds.py`) now opens with one line; its options
-and steps are described below and in the run records.
+Release 1.2 (ECO 1, the `REVISION` register) is commit `0da0d60`, built
+by run 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) and not
+signed off: `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean
+checkout rebuilt release 1.1's database and ECO 1's, both byte for byte
+run 32's, and gave `SIGNOFF OPEN mctf_eco1 (not signed off): 28 passed;
+open: goals`. Every check passed, among them frozen (ports, pins, pin
+order, outline, placement and clock tree kept, the 18 removed gates the
+only changes), equivalence with the patched RTL's synthesis, routing, DRC,
+LVS, slack and electrical, and 20 of 21 goals; the open one is
+`nets_rerouted` (63,693, at most 191), listed in `signoff/pending` because
+three attempts at routing only the changed nets failed
+(`runs/30-eco1-revision.rst`, best 123 nets in trial run 30). Every own
+check passed on the ECO's final database (floorplan, gated flops and
+SLVT, scan flush, four-state run on the patched RTL, power ratios, clock
+report, the `[frozen]` list, the views comparison); `make signoff` ended at 17:41 UTC with exit 0 (its output has no error line from make, which make writes for any recipe that fails). `make
+release` gave `SIGNOFF FAIL mctf_eco1: 29 passed; failed: goals` on the
+same goal, since the release bars allow nothing open, with the record
+check passed (43 of 43). Run 32 (`0b24101`) had the same verdict and
+figures but its `make signoff` exited 2 on faults of its recipe, mended in
+`f5ef81d` and `6531627`; `0da0d60` also mends `make check-recipes` for a
+checkout without a build folder. The hold ECO's round control
+(`flow/eco_rounds.py`) opens with one line; its options and steps are
+described below and in the run records.
 
 Release 1.1 is commit `276d036`, built by run 29 from a clean checkout
 (`make signoff` and then `make release`, both `SIGNOFF PASS`). The record
@@ -250,10 +253,8 @@ Closed:
 
 Open:
 
-* Release 1.2: run 32 gave `SIGNOFF OPEN mctf_eco1` with the one pending
-  goal, but its `make signoff` exited 2 on faults of the recipe, mended
-  since; the clean run of a commit with the mends, ending with `make
-  signoff` exit 0, is still to be made, and `make release` after it.
+* Release 1.2 is not signed off: `SIGNOFF OPEN mctf_eco1` in run 33, and
+  `SIGNOFF FAIL` in its release run, on the one pending goal below.
 * An ECO that routes only what it changed (`signoff/pending`, goal
   `nets_rerouted` of `mctf_eco1`). For the hold ECO, three attempts did not
   serve (`runs/26-incremental-eco.rst`). For ECO 1 (`runs/30-eco1-revision.rst`):
@@ -270,7 +271,7 @@ Open:
 Known weaknesses, not sign-off items:
 
 * ECO 1's route rebuilds every signal net (63,693 nets with new wiring in
-  run 32), so the top sees new Liberty views (tables moved by up to 13 ps)
+  runs 32 and 33), so the top sees new Liberty views (tables moved by up to 13 ps)
   and new obstructions in the LEF for a change of 70 cells; hold at FF is
   +7.3 ps there, 1.3 ps over the goal.
 * Hold at FF, +7.7 ps in run 29, is 1.7 ps over the 6 ps goal: the ECO
@@ -294,7 +295,7 @@ Known weaknesses, not sign-off items:
 * Pictures 2, 4, 5, 7 and 10 tiles wide cannot meet 42.67 cycles a predict
   tile at the worst offsets (bank budget). Releases 1.0 and 1.1 have no
   format bit, so a DMA built for the earlier window stream is not detected;
-  release 1.2's `REVISION.format` answers that once it is signed off.
+  release 1.2's `REVISION.format` answers that.
 * ECO 1's change finder (`eco/changed_cones.py`) compares next states on
   random patterns, not by proof: 19,530 registers whose logic synthesis
   built otherwise agreed on 16,384 patterns and keep their gates. The
@@ -366,7 +367,8 @@ short, up to `ECO_MAX_ROUNDS` (3), each a whole detailed route; after a
 round whose check is short only on slew or setup at SS it first tries the
 threshold-voltage step (`flow/eco_vt.tcl`), and it writes `5_eco.odb` for
 the final stage. ECO 1's route (`eco/route.py`) rebuilds every signal
-net's wiring (`ECO1_ROUTE=full`, 62.0 min and 46.7 GB in run 32);
+net's wiring (`ECO1_ROUTE=full`, 62.0 min and 46.7 GB in run 32, 71.8 min and
+46.7 GB in run 33 on the same database);
 `ECO1_ROUTE=special`, the route of the changed nets with every other net
 held, needs about 10 GB and leaves corner-spacing violations. `make eco`, `make final`, `make gds` and the ECO 1
 stages run their step only when the content of its inputs has changed since
