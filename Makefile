@@ -5,9 +5,8 @@ PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 WORK_HOME ?= build/flow
 
-# The base flow always builds release 1.1's database in results/.../base.
 # VARIANT names the database that the views, the sign-off and the project's
-# own checks read: base, or eco1 for the ECO on it (eco/eco1.mk).
+# own checks read. The flow builds base.
 VARIANT ?= base
 BASE_RESULTS := $(WORK_HOME)/results/asap7/mctf/base
 RESULTS := $(WORK_HOME)/results/asap7/mctf/$(VARIANT)
@@ -25,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 ORFS_VARIANT = $(ORFS) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean signoff-base \
+.PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean \
 	cases check-cases bench verify ci signoff check-cells clock-report four-state four-state-self-test scan-flush power-ratios layout-picture
 
 synth:
@@ -94,7 +93,7 @@ gds: final
 # the clock port. The views' stage (6_views) links the final database and
 # parasitics. The LEF comes from our own script, which keeps the reserved M7
 # tracks open.
-views: $(if $(filter base,$(VARIANT)),gds,eco1-gds)
+views: gds
 	mkdir -p $(VIEWS)
 	ln -sf 6_final.odb $(RESULTS)/6_views.odb
 	ln -sf 6_final.spef $(RESULTS)/6_views.spef
@@ -135,20 +134,17 @@ bench:
 verify:
 	signoff run signoff/mctf.toml --only lock,design,bench,coverage,mutants --out build/signoff-verify
 
-# CI: the RTL checks and the ECO's patched RTL and bench beside the flow
-# through global placement, then the early sign-off and the floorplan check
-# on the placed database.
+# CI: the RTL checks beside the flow through global placement, then the
+# early sign-off and the floorplan check on the placed database.
 ci: check-recipes
-	$(MAKE) --no-print-directory -j3 verify eco1-bench place
+	$(MAKE) --no-print-directory -j2 verify place
 	$(MAKE) --no-print-directory signoff-early check-floorplan check-cells
 
 # Everything from a clean checkout to GDS, then the whole sign-off run and,
 # beside it, the hand-off views and the project's own checks on the final
 # database. Every check runs even when an earlier one fails; the target fails
 # if any did. The sign-off run's output goes to build/NAME.log, whose end is
-# printed when it is done. `make signoff` signs off the current release, the
-# ECO on release 1.1's layout (signoff/mctf_eco1.toml); `make signoff-base`
-# signs off release 1.1's own database (signoff/mctf.toml).
+# printed when it is done.
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/, against
 # which later runs are judged.
 FINAL_ODB = $(RESULTS)/6_final.odb
@@ -175,11 +171,8 @@ define SIGNOFF_STEPS
 	exit $$status
 endef
 
-signoff-base: gds
+signoff: gds
 	$(call SIGNOFF_STEPS,signoff/mctf.toml,signoff,base)
-
-signoff: eco1-gds
-	$(call SIGNOFF_STEPS,signoff/mctf_eco1.toml,signoff-eco1,eco1,eco1-except eco1-views-compare)
 
 # The sign-off and release recipes as the shell gets them, after $(call):
 # a shell variable must reach the shell as $name, never as $$name, which
@@ -220,10 +213,9 @@ power-ratios:
 	$(PYTHON_EXE) scripts/power_ratios.py --netlist $(POWER_NETLIST) --odb $(POWER_ODB) \
 		$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(POWER_WORK) --flow-home $(FLOW_HOME)
 
-# Four-state reset run in Icarus, on a generic netlist of the RTL (for the
-# ECO, of its patched copy)
+# Four-state reset run in Icarus, on a generic netlist of the RTL
 four-state:
-	scripts/four_state.sh $(if $(filter eco1,$(VARIANT)),--root $(ECO1_SRC)) \
+	scripts/four_state.sh \
 		--out $(CURDIR)/build/four_state$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
 four-state-self-test:
@@ -235,8 +227,6 @@ layout-picture:
 
 clean:
 	rm -rf $(WORK_HOME) build/signoff-early build/signoff-bench build/signoff-verify build/signoff \
-		build/power build/four_state build/unit_sizes.rst build/eco1 build/signoff-eco1* build/power-eco1 \
-		build/four_state-eco1
+		build/power build/four_state build/unit_sizes.rst
 
 include scripts/handoff.mk
-include eco/eco1.mk

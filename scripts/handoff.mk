@@ -29,9 +29,8 @@ unit-sizes:
 # Release: the sign-off's release bars on the build that `make signoff`
 # left (its own output folder, so that the sign-off run's stays), then the
 # hand-off folder's contents with their sizes in bytes. The contents are
-# listed whatever the verdict; the target fails with the sign-off. `make
-# release` releases the ECO's database, `make release-base` release 1.1's.
-.PHONY: release release-base
+# listed whatever the verdict; the target fails with the sign-off.
+.PHONY: release
 define RELEASE_STEPS
 	mkdir -p build; status=0; \
 	signoff run $(1) --release --out build/$(2)-release > build/$(2)-release.log 2>&1 || status=1; \
@@ -43,9 +42,6 @@ define RELEASE_STEPS
 endef
 
 release:
-	$(call RELEASE_STEPS,signoff/mctf_eco1.toml,signoff-eco1,$(WORK_HOME)/views-eco1)
-
-release-base:
 	$(call RELEASE_STEPS,signoff/mctf.toml,signoff,$(WORK_HOME)/views)
 
 # Figures of the hand-off views for the integration notes: pins by edge,
