@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 ORFS_VARIANT = $(ORFS) FLOW_VARIANT=$(VARIANT)
 
 .PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean \
-	cases check-cases bench verify ci signoff check-cells clock-report four-state four-state-self-test scan-flush power-ratios layout-picture
+	cases check-cases bench verify ci signoff check-cells clock-report reset-paths four-state four-state-self-test scan-flush power-ratios layout-picture
 
 synth:
 	$(ORFS) synth DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL'
@@ -156,7 +156,7 @@ define SIGNOFF_STEPS
 	$(MAKE) --no-print-directory power-ratios VARIANT=$(3) || { echo "own check power-ratios failed"; status=1; }; \
 	$(MAKE) --no-print-directory views VARIANT=$(3) || { echo "hand-off views failed"; status=1; }; \
 	$(MAKE) --no-print-directory unit-sizes VARIANT=$(3) > build/$(2)_unit_sizes.rst || { echo "unit sizes failed"; status=1; }; \
-	for check in check-floorplan check-cells scan-flush four-state; do \
+	for check in check-floorplan check-cells scan-flush four-state reset-paths; do \
 	  $(MAKE) --no-print-directory $$check VARIANT=$(3) PLACED_ODB=$(WORK_HOME)/results/asap7/mctf/$(3)/6_final.odb \
 	    || { echo "own check $$check failed"; status=1; }; \
 	done; \
@@ -193,6 +193,16 @@ clock-report:
 	    MCTF_CORNER=$$corner MCTF_ODB=$(abspath $(CLOCK_ODB)) MCTF_SDC_IN=$(CURDIR)/constraints/func.sdc \
 	    MCTF_SPEF=$(CLOCK_SPEF) DONT_USE_CELLS='$(DONT_USE)' || exit 1; \
 	done
+
+# reg_ack's fall after cfg_rst_n, held to the 1 ns bound of the asynchronous
+# inputs without the port's output delay
+RESET_ODB ?= $(RESULTS)/6_final.odb
+RESET_SPEF ?= $(RESULTS)/6_final.spef
+RESET_BOUND_PS ?= 1000
+reset-paths:
+	$(ORFS_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/reset_paths.tcl RUN_LOG_NAME_STEM=reset_paths \
+	  MCTF_ODB=$(abspath $(RESET_ODB)) MCTF_SPEF=$(abspath $(RESET_SPEF)) MCTF_RESET_BOUND_PS=$(RESET_BOUND_PS) \
+	  DONT_USE_CELLS='$(DONT_USE)'
 
 check-cells: place
 	openroad -python -exit -no_init -no_splash scripts/check_cells.py $(PLACED_ODB)

@@ -87,10 +87,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # No hold or removal check on the resets
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# reg_ack also falls with cfg_rst_n through a gate, so that no acknowledge is
-# seen while the port is in reset. That path has no clock at either end, and a
-# bound to the port would also count the port's 1.6 ns output delay, which is
-# longer than any bound allowed, so this one path is left unbounded.
+# reg_ack falls with cfg_rst_n through a gate, and through the clear of the
+# synchronizer's port flop, so that no acknowledge is seen while the port is
+# in reset. A bound on these paths would count reg_ack's 1.6 ns output delay
+# on cfg_clk, which is longer than the 1 ns that bounds every asynchronous
+# input, so their setup check is removed and their delay is reported apart
+# (scripts/reset_paths.tcl).
 set_false_path -setup -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
 
 # Register port crossings

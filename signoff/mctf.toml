@@ -99,14 +99,14 @@ reason = "no register has a variable field on these bits, and the identifier hol
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.rst_sync_n"]
-reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+to = ["u_core_reset.meta", "u_core_reset.rst_sync_n", "u_core_reset.rst_port_n"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer, whose copy for the stream handshakes releases an edge later"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.meta", "u_cfg_reset.rst_sync_n"]
-reason = "register port reset, asserted asynchronously and released through its two-flop synchronizer"
+to = ["u_cfg_reset.meta", "u_cfg_reset.rst_sync_n", "u_cfg_reset.rst_port_n"]
+reason = "register port reset, asserted asynchronously and released through its two-flop synchronizer, whose copy for reg_ack releases an edge later"
 
 [[crossing]]
 scheme = "synchroniser"
