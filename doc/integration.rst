@@ -202,8 +202,12 @@ Clocks
 
 ``clk`` is the core clock at 1.0 GHz and carries the four streams.
 ``cfg_clk`` is the register port's clock at 250 MHz. The two are asynchronous,
-so the top needs no phase or frequency relationship between them. In scan
-shift both run at 100 MHz.
+so the top needs no phase or frequency relationship between them. A reset of
+the register port needs ``clk`` to run at least as fast as ``cfg_clk``, as it
+does at the rated frequencies; otherwise the next access after it can be
+acknowledged without being performed. Either clock may stop and restart at any
+time. A pass and a register access in flight go on when the clocks run again.
+In scan shift both run at 100 MHz.
 
 Each clock has one tree from its port. The insertion delay below runs from the
 port to the clock pins of the registers, with extracted parasitics, in run 29.
@@ -361,7 +365,9 @@ flops in all). The four
 reset synchronizer flops are not on a chain.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
-at 1, and runs both clocks at 100 MHz. ``test_mode`` opens every clock gate.
+at 1, and runs both clocks at 100 MHz. ``scan_en`` opens every clock gate,
+and ``test_mode`` selects the test mode in the constraints alone. In capture
+(``test_mode`` 1, ``scan_en`` 0) the gates follow their functional enables.
 Chain ``n`` goes from ``scan_in[n]`` to ``scan_out[n]``, and a full load takes
 332 shifts (run 29). The chains are in the netlist, and no ATPG patterns or test
 protocol file are delivered. A shift simulation through every chain of the
@@ -434,7 +440,9 @@ streams. The measured latency is 8 cycles (run 29).
 With every stream valid and ``res_ready`` high, the block's tile times are
 held to the limits below. At 24 window beats a tile, a predict pass at
 42.67 cycles a tile takes a window beat every 1.78 cycles on average, which is
-the rate that the DMA must sustain to keep the block busy.
+the rate that the DMA must sustain to keep the block busy. This average is a
+lower bound; the DMA must also make up the beats that ``win_ready`` held
+back.
 
 .. list-table::
    :header-rows: 1

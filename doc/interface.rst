@@ -354,6 +354,8 @@ fall before its next request. A write takes effect in the core before
 ``reg_ack`` rises. Addresses are byte addresses of 32-bit registers. A write
 to a read-only or unmapped address has no effect, and a read of an unmapped
 address returns 0. Both set ``ERROR.unmapped`` only for unmapped addresses.
+An address that is not a multiple of 4 is unmapped. Bits outside the fields
+are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +399,9 @@ address returns 0. Both set ``ERROR.unmapped`` only for unmapped addresses.
    * - 0x18
      - ``REVISION``
      - R
-     - 0x11
+     - 0x21
      - bits 3:0 ``format``, the window-stream format (1: picture columns
-       only); bits 7:4 ``layout``, the layout revision (1)
+       only); bits 7:4 ``layout``, the layout revision (2)
 
 ``REVISION`` exists from release 1.2. A read of it returns the value above
 and a write changes nothing; neither sets ``ERROR.unmapped``. Releases 1.0
@@ -425,11 +427,14 @@ Operation
 While no pass runs, ``win_ready``, ``tgt_ready`` and ``vec_ready`` are 0 and
 ``res_valid`` is 0. Once a pass has started, each stream accepts exactly the
 beats of that pass, in the orders above, and then no more until the next
-start. The vector stream may take the last beats of an update pass, those of
-block columns ``width`` and ``width + 1``, after the pass's last result
-beat. Window and vector beats may run ahead of the targets as far as the
-block's buffers allow. A target beat is accepted only when the operands for
-all its samples are ready, so its result follows within the latency below.
+start. The last results of a pass need every vector beat of the pass, those
+of blocks outside the frame included. Window and vector beats may run ahead of
+the targets as far as the block's buffers allow. A target beat is accepted
+only when the operands of every lane group that holds one of its samples are
+ready, so its result follows within the latency below. The DMA must send
+window and vector beats without waiting for target or result transfers, since
+a tile's last target beat can wait for the next tile's vector and window
+beats.
 
 Latency is counted from the edge at which a target beat is transferred to the
 first edge at which ``res_valid`` is high with the result beat that holds its
@@ -444,7 +449,7 @@ Throughput targets
 With every stream valid and ``res_ready`` high, a predict pass produces a tile
 every ``256 / 6 = 42.67`` cycles after its first tile, tile row starts
 included, and an update pass averages at most 64 cycles a tile over the whole
-pass on the testbench's motion fields. At the worst footprint offsets (every
+pass on the testbench's motion fields, on pictures 8 or more tiles wide. At the worst footprint offsets (every
 row three words) the window banks leave room for this only on pictures 1, 3,
 6, 8, 9 and 11 or more tiles wide. The block is measured there at 8, 16, 64,
 120 and 240 tiles wide and by 13 by 4 tiles (*Specification of the temporal
@@ -484,7 +489,10 @@ two-flop synchronizer. Both resets may be asserted at any time, in any order.
        had already performed stands.
    * - ``cfg_rst_n`` released
      - The register port is idle three ``cfg_clk`` edges later and takes the
-       next request.
+       next request. A reset of the register port needs ``clk`` to run at
+       least as fast as ``cfg_clk``, as it does at the rated frequencies;
+       otherwise the next access after it can be acknowledged without being
+       performed.
 
 Where requests meet
 -------------------
@@ -508,3 +516,6 @@ Where requests meet
      - no transfer; ready is already 0 at that edge
    * - ``cfg_rst_n`` falls while ``reg_req`` is high
      - no acknowledge; the requester must repeat the access after the reset
+   * - register access when ``rst_n`` falls
+     - performed before the reset, whose reset values then replace what it
+       wrote, or held and performed after it; which of the two is free

@@ -445,8 +445,8 @@ after tile.
 Latency
 ~~~~~~~
 
-A target beat is accepted only when the operands for all eight of its samples
-are queued. The operand engines are therefore off the latency path, and a gap
+A target beat is accepted only when the operands of every lane group that
+holds one of its samples are queued. The operand engines are therefore off the latency path, and a gap
 in the window or vector stream delays the acceptance of targets but not their
 results. Latency is counted as in *Interface of the temporal prefilter*
 (section Operation), and the limit is 14 cycles.

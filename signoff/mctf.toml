@@ -161,6 +161,10 @@ figure = "bench_offsets_240_predict_tile_cycles"
 max = 42.67
 
 [[goal]]
+figure = "bench_offsets_13_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
 figure = "bench_offsets_late_cycles"
 max = 0
 
@@ -178,6 +182,10 @@ max = 0
 
 [[goal]]
 figure = "bench_offsets_240_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_13_late_cycles"
 max = 0
 
 [[goal]]
