@@ -1082,11 +1082,16 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
      - ``latency_cycles``
    * - ``core_reset``
      - ``rst_n`` at a random point of a cycle with the lanes stalled and every
-       valid high, a register read waiting through the reset, then a new pass
+       valid high, a register read waiting through the reset, then a new pass,
+       then four ``rst_n`` pulses of 0.1 to 0.8 ns between two ``clk`` edges
+       with every valid high, each where a different ready or ``res_valid`` is
+       high, followed by a register access and offered beats, then a new pass
      -
    * - ``cfg_reset``
      - ``cfg_rst_n`` during a read and during a write's acknowledge while a
-       pass runs, and an access right after each
+       pass runs, and an access right after each, then four ``cfg_rst_n``
+       pulses of 0.1 to 2 ns that start 50 ps after the edge at which
+       ``reg_ack`` rose, each followed at once by a write that is read back
      -
    * - ``registers``
      - reset values, decoding, read-only and unmapped addresses, a start while
@@ -1102,11 +1107,14 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
        ``offsets_W_predict_tile_cycles`` and ``offsets_W_late_cycles`` for each
        other width ``W``
    * - ``edges``
-     - 3 by 3 tiles with every edge block's vectors pointing out of the
+     - every stream's first beat offered before each start, a 5/3 predict on a
+       picture 1 tile wide and 2 tall as the first pass after reset, then
+       3 by 3 tiles with every edge block's vectors pointing out of the
        picture, decoy beats for blocks outside the frame, ignored bits filled,
        a 5/3 predict and update on a picture 1 tile wide and 18 tall, and 5/3
        predicts on 4, 5 and 6 by 3 tiles whose last column is far brighter
-       than the rest, with the last two tiles' footprints reaching past it
+       than the rest, with the last two tiles' footprints reaching past it,
+       and a 5/3 predict on 1 by 3 tiles after the 6-wide pass
      -
 
 The limits are ``predict_tile_cycles`` at most 42.67, ``update_tile_cycles`` at

@@ -386,6 +386,16 @@ def offsets():
                 f"{max(reads)}", steps, data=data)
 
 
+def narrow_pass(height, seed):
+    """5/3 forward predict of frame 1 on a picture one tile wide."""
+    source = random.Random(seed)
+    pan = (source.uniform(-6, 6), source.uniform(-2, 2))
+    frames = make_frames(source, 1, height, pan, noise=6, contrast=1.0)
+    motion = pan_motion(source, 1, height, pan, wander=12)
+    group = mctf.run_group(frames, motion, five_three=True)
+    return pick(group, "forward predict 1"), (frames, motion)
+
+
 def edges():
     source = random.Random(111)
     width, height = 3, 3
@@ -446,14 +456,21 @@ def edges():
         steps += pick(mctf.run_group(bright, bright_motion, five_three=True), "forward predict 1")
         data.append((bright, bright_motion))
 
+    # One tile wide as the first pass after reset and after a pass six tiles wide
+    first_steps, first_data = narrow_pass(2, 122)
+    last_steps, last_data = narrow_pass(3, 123)
+    steps = first_steps + steps + last_steps
+    data += [first_data, last_data]
+
     filler = mctf.Filler(random.Random(1111), high_bits=True, haar_b=True, outside_blocks=True)
-    return Case("edges", "5/3 and Haar predict and update passes, forward and inverse with "
+    return Case("edges", "5/3 forward predict on 1 by 2 tiles, then 5/3 and Haar predict and "
+                "update passes, forward and inverse with "
                 "nonzero thresholds, every edge block's vectors pointing out of the picture, "
                 "decoy vectors on blocks outside the frame, filled ignored bits, 3 by 3 tiles, "
                 "then 5/3 forward predict and update on 1 by 18 tiles in the same way, then "
                 "5/3 forward predicts on 4, 5 and 6 by 3 tiles whose last column is 1023 and "
                 "the rest at most 500, with the last two tiles' vectors at ix of 0, 4, 8, 11, "
-                "16 and 31 and fx of 0, 1 and 3",
+                "16 and 31 and fx of 0, 1 and 3, then 5/3 forward predict on 1 by 3 tiles",
                 steps, filler, data)
 
 
