@@ -267,8 +267,9 @@ Resets
 asynchronously and released through a two-flop synchronizer inside the block,
 so the top can assert and release either at any time, in any order, without
 timing it to a clock. The block's ready, valid and acknowledge outputs fall
-with the reset itself, so no transfer completes on the edge at which a reset
-is asserted. The core is idle three ``clk`` edges after ``rst_n`` rises, and a
+with the reset itself and stay 0 until the synchronizer has released the
+domain, so no transfer completes while a domain is in reset, even after a
+pulse shorter than a clock period. The core is idle three ``clk`` edges after ``rst_n`` rises, and a
 register request raised during the core reset waits and is served then. A
 reset of the register port alone leaves a running pass untouched. The outcome
 of each case is given in *Interface of the temporal prefilter* (section
@@ -361,7 +362,7 @@ Scan
 The block has 64 scan chains, each within one clock domain. Chains 0 to 62
 shift on ``clk`` and chain 63, the register port's flops, on ``cfg_clk``. In
 run 29, 47 chains hold 332 flops, 16 hold 331 and chain 63 holds 54 (20,954
-flops in all). The four
+flops in all). The six
 reset synchronizer flops are not on a chain.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets

@@ -125,9 +125,12 @@ Ports
      - scan chain outputs
 
 ``win_ready``, ``tgt_ready``, ``vec_ready`` and ``res_valid`` come from flops
-and are ANDed with ``rst_n``. ``reg_ack`` comes from a flop and is ANDed with
-``cfg_rst_n``. No transfer can therefore complete on any edge at which its
-domain's reset is low, even in the cycle in which the reset is asserted.
+and are ANDed with ``rst_n`` and with the core's synchronized reset.
+``reg_ack`` comes from a flop and is ANDed with ``cfg_rst_n`` and with the
+register port's synchronized reset. Each output is therefore 0 from the fall
+of its domain's reset until the synchronizer has released the domain, even
+for a reset pulse that holds no clock edge, and no transfer can complete on
+an edge at which the domain is in reset.
 
 Sample formats
 --------------

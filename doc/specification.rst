@@ -679,8 +679,13 @@ in *Interface of the temporal prefilter* (section Resets).
        ``cfg_rst_n`` itself. The core goes on with its pass.
 
 Every ready, valid and acknowledge output comes from a flop and is ANDed with
-its domain's raw reset. Without the AND, a transfer could complete on the edge
-at which the block's flops take the reset, and the beat would be lost.
+its domain's raw reset and with a copy of the synchronizer's output
+(``rst_port_n``), which falls at once through the synchronizer's
+asynchronous clear and rises an edge after the domain's flops have taken
+their reset. Without the raw reset a transfer could complete on the edge at
+which the flops take the reset. Without the copy a pulse with no clock edge
+inside it would release the flops' old values when it ended, while the domain
+still waited for its synchronous reset.
 
 The clock-gate wrapper (``mctf_clock_gate``) holds its gate open while its
 domain is in reset. Gated flops reset synchronously, so a gate closed through
