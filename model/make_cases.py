@@ -370,6 +370,43 @@ def offset_pass(width, height, seed):
     return pick(group, "forward predict 1"), (frames, motion)
 
 
+# Width, height, seed and pass of each offsets pass whose footprints jump between
+# three-word offsets from tile to tile. The first puts operand A at the highest and
+# operand B at the lowest such ix of every tile, and the others draw ix for each tile.
+EXTREME_JUMP = (13, 4, 130, "forward predict 1")
+DRAWN_JUMPS = ((64, 2, 122, "forward predict 1"), (120, 3, 123, "inverse predict 1"),
+               (240, 2, 124, "forward predict 1"), (2, 3, 125, "inverse predict 1"),
+               (4, 3, 126, "forward predict 1"), (5, 3, 127, "inverse predict 1"),
+               (7, 3, 128, "forward predict 1"), (10, 3, 129, "inverse predict 1"))
+
+
+def three_word_starts(width, column):
+    """Values of ix that start the tile column's footprint at word offset 8 to 11, with all of
+    its 17 columns inside the picture."""
+    return [ix for ix in range(-32, 32) if (16 * column + ix) % 12 >= 8
+            and 0 <= 16 * column + ix and 16 * column + ix + 16 < 16 * width]
+
+
+def jump_pass(width, height, seed, label, drawn):
+    """Every footprint row spans three words, and the offset moves freely between tiles."""
+    source = random.Random(seed)
+    pan = (1.5, -0.5)
+    frames = make_frames(source, width, height, pan, noise=6, contrast=1.0)
+    motion = pan_motion(source, width, height, pan)
+    for toward, extreme in (("previous", max), ("next", min)):
+        vectors = getattr(motion[1], toward)
+        for r in range(height):
+            for c in range(width):
+                choices = three_word_starts(width, c)
+                if drawn:
+                    vectors[r][c] = Vector(4 * source.choice(choices) + source.randint(1, 3),
+                                           4 * source.randint(-4, 3) + source.randint(1, 3))
+                else:
+                    vectors[r][c] = Vector(4 * extreme(choices) + 2, 2)
+    group = mctf.run_group(frames, motion, five_three=True)
+    return pick(group, label), (frames, motion)
+
+
 def offsets():
     steps = []
     data = []
@@ -377,11 +414,22 @@ def offsets():
         pass_steps, pass_data = offset_pass(width, height, seed)
         steps += pass_steps
         data.append(pass_data)
+    for number, (width, height, seed, label) in enumerate((EXTREME_JUMP,) + DRAWN_JUMPS):
+        pass_steps, pass_data = jump_pass(width, height, seed, label, drawn=number > 0)
+        steps += pass_steps
+        data.append(pass_data)
     reads = [count for step, _ in steps for count in busier_bank_reads(step)]
     sizes = ", ".join(f"{width} by {height}" for width, height, _ in OFFSET_PASSES[1:])
+    extreme = f"{EXTREME_JUMP[0]} by {EXTREME_JUMP[1]}"
+    jumps = ", ".join(f"{width} by {height}" for width, height, _, _ in DRAWN_JUMPS)
     return Case("offsets", "5/3 forward predict of frame 1 with both vectors of every tile at "
                 "(16k + ix) mod 12 from 8 to 11, inside the picture where it fits, and fx and "
-                f"fy nonzero, 8 by 2 tiles, then the same on {sizes} tiles; the busier bank "
+                f"fy nonzero, 8 by 2 tiles, then the same on {sizes} tiles. Then 5/3 predicts "
+                "whose footprints jump between these offsets from tile to tile, with every "
+                f"footprint inside the picture's columns: {extreme} tiles with "
+                "operand A at the highest such ix of each tile and operand B at the lowest "
+                "(fx = fy = 2, iy = 0), then ix, iy, fx and fy drawn for each tile (fx and fy "
+                f"nonzero) on {jumps} tiles, forward and inverse in turn. The busier bank "
                 f"reads 26 words on {reads.count(26)} of {len(reads)} tile sides and at most "
                 f"{max(reads)}", steps, data=data)
 
