@@ -143,7 +143,8 @@ min = 0.010
 # predict pass of the offsets run is also held to finish within whole cycles of
 # six lanes' 256 / 6 cycles a tile (late cycles at most 0). That alone holds the
 # 16-wide pass, whose 31 tile intervals cannot reach 42.67 in whole cycles even
-# at the lane bound (1323 cycles, 42.68).
+# at the lane bound (1323 cycles, 42.68). The jump passes move their footprints
+# between three-word offsets from tile to tile.
 [[goal]]
 figure = "bench_offsets_predict_tile_cycles"
 max = 42.67
@@ -162,6 +163,22 @@ max = 42.67
 
 [[goal]]
 figure = "bench_offsets_13_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_jump_13_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_jump_64_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_jump_120_predict_tile_cycles"
+max = 42.67
+
+[[goal]]
+figure = "bench_offsets_jump_240_predict_tile_cycles"
 max = 42.67
 
 [[goal]]
@@ -186,6 +203,22 @@ max = 0
 
 [[goal]]
 figure = "bench_offsets_13_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_jump_13_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_jump_64_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_jump_120_late_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_offsets_jump_240_late_cycles"
 max = 0
 
 [[goal]]
