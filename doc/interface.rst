@@ -422,7 +422,7 @@ before it writes the next start. A start with a width or height of 0 is
 ignored and sets ``ERROR.bad_geometry``. ``tiles_done`` counts tiles whose
 last result beat has been transferred. ``busy`` falls once the pass's last
 result beat has been transferred and its last window and vector beats have
-been accepted.
+been accepted, at most 4 ``clk`` cycles after the last of these transfers.
 
 Operation
 ---------
@@ -455,8 +455,9 @@ included, and an update pass averages at most 64 cycles a tile over the whole
 pass on the testbench's motion fields, on pictures 8 or more tiles wide. At the worst footprint offsets (every
 row three words) the window banks leave room for this only on pictures 1, 3,
 6, 8, 9 and 11 or more tiles wide. The block is measured there at 8, 16, 64,
-120 and 240 tiles wide and by 13 by 4 tiles (*Specification of the temporal
-prefilter*, section Bank budget).
+120 and 240 tiles wide and by 13 by 4 tiles, with footprints that move
+smoothly and footprints that jump between offsets from tile to tile
+(*Specification of the temporal prefilter*, section Bank budget).
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -570,6 +570,16 @@ keep even a schedule at the lane bound at 1323 cycles, or 42.68 a tile. The
 ``offsets`` run therefore also prints each pass's late cycles, its cycles past
 ``ceil(256 (tiles - 1) / 6)``.
 
+The sequencer hands a window beat on only once both loaders have taken it, so
+a loader that holds a beat back also holds the other window's loader. A loader
+therefore takes a beat as soon as the write queues of the banks that the beat
+writes have room, whatever the other queue holds. Two of the three beats of a
+predict group row write one bank only, and a loader that waited for both
+queues left the other window's banks without writes while its engine waited
+for a group. That cost the margin above wherever the footprints jump between
+three-word offsets from tile to tile, so the ``offsets`` run also has passes
+that do.
+
 Before this layout the window stream also carried 32-column margins and
 rounded each row up to whole 48-column groups, which cost ``16 x 3 x
 ceil((W + 4) / 3) / W`` writes a tile, 24 at 8 tiles. The ``offsets`` run then
@@ -604,8 +614,9 @@ Gsample/s at 1.0 GHz. At the update limit of 64 it is still 2.40 Gsample/s.
 4Kp120 4:2:0 needs 3840 x 2160 x 1.5 x 120 = 1.49 Gsample/s.
 
 The next row's first groups are loaded while the current row's last tiles run,
-so a tile row start costs at most a cycle or two. In the ``offsets`` run the
-longest interval at a row start is 45 cycles against the steady 42 and 43.
+so a tile row start costs at most a cycle or two. In the smooth passes of the
+``offsets`` run the longest interval at a row start is 45 cycles against the
+steady 42 and 43.
 
 Clocks, resets and modes
 ------------------------
@@ -1107,10 +1118,15 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
    * - ``offsets``
      - every footprint row of every tile at a three-word offset, on 8 by 2
        tiles and then on pictures 16, 64, 120, 240, 2, 4, 5, 7 and 10 tiles
-       wide (2 high) and 13 by 4
+       wide (2 high) and 13 by 4, with footprints that move smoothly along a
+       pan, then jump passes whose footprints move between three-word offsets
+       from tile to tile: 13 by 4 with each tile's highest and lowest such
+       ``ix`` on the two sides, and 64, 120, 240, 2, 4, 5, 7 and 10 tiles wide
+       with the offsets drawn for each tile
      - ``offsets_predict_tile_cycles`` and ``offsets_late_cycles`` (8 wide),
        ``offsets_W_predict_tile_cycles`` and ``offsets_W_late_cycles`` for each
-       other width ``W``
+       other width ``W``, ``offsets_jump_W_predict_tile_cycles`` and
+       ``offsets_jump_W_late_cycles`` for the jump passes
    * - ``edges``
      - every stream's first beat offered before each start, a 5/3 predict on a
        picture 1 tile wide and 2 tall as the first pass after reset, then
@@ -1125,9 +1141,10 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
 The limits are ``predict_tile_cycles`` at most 42.67, ``update_tile_cycles`` at
 most 64, and ``latency_cycles`` at most 14 in every run that prints it. The
 same limits hold for ``fields_update_tile_cycles`` and for the ``offsets``
-tile figures at 8, 64, 120 and 240 tiles wide, and their late cycles and the
-16-wide pass's are at most 0. The narrower widths and 13 by 4 are printed
-without a limit, since the bank budget shows which of them can meet it. The testbench fails ``workload``, ``haar``, ``fields`` and ``gaps`` when
+tile figures at 8, 64, 120 and 240 tiles wide and 13 by 4, smooth and jump
+alike, and their late cycles and the 16-wide pass's are at most 0. The
+narrower widths are printed without a limit, since the bank budget shows
+which of them can meet it. The testbench fails ``workload``, ``haar``, ``fields`` and ``gaps`` when
 one of their figures exceeds its limit. The ``offsets`` figures are held to
 their limit by goals of the sign-off configuration instead, so that a miss is
 reported without stopping the mutant and coverage runs, which need every run
