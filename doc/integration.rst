@@ -16,52 +16,25 @@ run are named as such where run 29 has none of its own. Release 1.0 (run 24,
 ``runs/release-1.0.rst``) has the same RTL, constraints, outline, pins and
 grid; its ECO left +3.8 ps of hold at FF, where release 1.1 leaves +7.7 ps.
 
-Release 1.2
------------
+Layouts
+-------
 
 Release 1.2 is release 1.1's layout with one functional ECO, the read-only
 ``REVISION`` register at 0x18 (*Interface of the temporal prefilter*,
-section Registers). ``REVISION.format`` reads 1, the window stream of picture
-columns only, and ``REVISION.layout`` reads 1. Addresses from 0x1C up stay
-unmapped, and no other register changes. A read of 0x18 on releases 1.0 and
-1.1 returns 0 and sets ``ERROR.unmapped``, so a driver can tell the
-releases apart.
+section Registers), whose ``layout`` field reads 1 there. It is not signed
+off (run 33, see the README), and its RTL has three faults that the current
+RTL mends: one-tile-wide predict passes, reset pulses that hold no clock
+edge, and the tile time where footprints jump between three-word offsets
+(``runs/36-repairs.rst``). The current RTL carries ``REVISION`` itself,
+with ``layout`` at 2, and is laid out anew by run 36. Until that run has
+ended, the figures in the sections below are release 1.1's (run 29). The
+new layout comes from the same flow scripts, which set the outline, the
+pins and the grid, but its cells, wiring and timing views differ, and the
+top must take the views of the layout that it integrates.
 
-The ECO keeps the outline, the pins, the placement of every cell and the
-clock tree of release 1.1 (the sign-off's frozen check), and adds 70 cells
-on former fill sites next to the register file. The four layout bits come
-from tie-cell pairs (``u_regfile.gen_layout[N].u_bit.u_high`` and
-``u_low``), so a later metal-only change can move a bit from one cell to
-the other. In run 33, the clean build of release 1.2 from commit
-``0da0d60`` (``runs/33-release-1.2.rst``; its databases are byte for byte
-those of run 32, ``runs/32-release-1.2.rst``), the sign-off's frozen check
-found the ports, pins, pin order, outline,
-placement and clock tree as release 1.1 has them. Since the ECO's route
-rebuilt the wiring of every signal net on the kept guides, 63,693 nets
-have new wiring, and the top sees that in the views. The run's own
-comparison of release 1.1's views with the ECO's (``make
-eco1-views-compare``, inside ``make signoff`` of run 33; run 32 gave the same) gave:
-
-* Abstract LEF: the 1,051 pins are the same, shape for shape, and so are
-  the outline and the reserved M7 tracks; the obstructions differ (37,793
-  lines in release 1.1, 37,957 in the ECO's), since the abstract writer's
-  occupied areas follow the new wiring, for example a gap at x = 114.75 to
-  115.40 um, y = 247.86 um near the new cells.
-* Liberty: 3,410 of 3,430 timing tables moved at SS, 3,414 at TT and 3,405
-  at FF. The largest changes are on ``scan_en`` against ``cfg_clk``
-  (setup up to 10.1 ps at SS, 11.2 ps at TT and 13.0 ps at FF); on data
-  ports they reach about 5 ps (``win_data[85]`` setup 4.8 ps at SS,
-  ``tgt_data[69]`` hold 5.2 ps at TT, ``reg_rdata[22]`` clock-to-output
-  4.5 ps at SS). One pin capacitance moved: ``cfg_clk``, 3.8972 to 3.8951
-  fF at SS. The top should read release 1.2's Liberty views and SPEF
-  again, not release 1.1's.
-
-Release 1.2 is not signed off: run 33 gave ``SIGNOFF OPEN mctf_eco1`` with
-the one pending goal ``nets_rerouted`` (see the README), and every other
-check and goal passed. Hold inside the block is +18.2 / +15.3 / +7.3 ps at
-SS / TT / FF in both modes (release 1.1: +19.0 / +16.0 / +7.7 ps), setup
-+18.5 ps at SS. The figures in the sections below are release 1.1's (run
-29) unless they name run 32 or 33.
+The four layout bits come from tie-cell pairs
+(``u_regfile.gen_layout[N].u_bit.u_high`` and ``u_low``), so a later
+metal-only change can move a bit from one cell to the other.
 
 Outline and pins
 ----------------

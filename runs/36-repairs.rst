@@ -1,0 +1,129 @@
+Runs 34 to 36: three repairs and a new layout
+=============================================
+
+Release 1.2 (``0da0d60``) had three faults in its RTL and one in its
+constraints, found after its release. Each is mended at its cause, each
+has a test in the project's bench that fails on release 1.2's RTL and
+passes on the mended one, and all of them go into one new layout instead
+of an ECO. The new layout also carries release 1.2's ``REVISION`` register
+in the RTL itself, with its ``layout`` field at 2, so ECO 1 (``eco/``,
+``signoff/mctf_eco1.toml``) leaves the build and CI; its scripts run at
+``0da0d60``.
+
+The faults
+----------
+
+One tile wide. ``mctf_row_fetch`` derived three row-geometry registers from
+the pass width in a chain of three stages, the last settling on the third
+edge after the unit's context copy. At width 1 every tile ends its tile
+row, and with the vector stream valid from before the start the first row
+change comes on the third edge after ``pass_start`` rises, one edge before
+``words_per_row_circle`` had settled. Every later tile row then read the
+words of the row above. Each register is now loaded straight from the
+context copy (the word step modulo 20 from residues of the width, without
+a multiply). The settling of every register that depends on the pass
+context was listed for the fetch, the loaders, the sequencer's intakes,
+the mapper and the lifting side, in the fastest case; the three registers
+of the fetch were the only ones late. The bench's ``edges`` run now offers
+every stream's first beat before each start and begins with a 1 by 2 pass
+right after reset, and ends with a 1 by 3 pass after a 6-wide one. On
+release 1.2's RTL it fails::
+
+    ERROR at 208.500 ns (cycle 208): pass 0 tile 1 (column 0, row 1) beat 0:
+      expected fff6fffefff2fff90002fff6fff3ffee, got ff8cff90ff7dff78ff76ff63ff5dff55
+    pass 0 (1 by 2 tiles, first beats offered before the start): 32 of 64 result beats differ from the case
+    pass 14 (1 by 3 tiles, first beats offered before the start): 64 of 96 result beats differ from the case
+
+Reset pulses between clock edges. The stream readies, ``res_valid`` and
+``reg_ack`` were ANDed with the raw reset port alone, while the flops
+behind them reset synchronously. A pulse that held no clock edge left the
+flops set, and the AND released them with the port. They are now also
+ANDed with a copy of the domain's synchronized reset (``rst_port_n``, a
+flop of its own in ``mctf_reset_sync`` beside ``rst_sync_n``, cleared
+asynchronously and released an edge after it). The exception from
+``cfg_rst_n`` to ``reg_ack`` in ``constraints/func.sdc`` said that the path
+had no clock at either end, which was not true, since ``reg_ack`` has an
+output delay on ``cfg_clk``. Its reason now says why no bound can hold it
+(that output delay is longer than the 1 ns bound of the asynchronous
+inputs), and ``make reset-paths`` holds the path to 1 ns at SS on the final
+database without the output delay. The bench's ``core_reset`` run adds
+four ``rst_n`` pulses of 0.1 to 0.8 ns, 50 ps after a rising ``clk`` edge,
+in mid-traffic, and ``cfg_reset`` four ``cfg_rst_n`` pulses of 0.1 to 2 ns,
+50 ps after the edge at which ``reg_ack`` rose, each followed by an access
+and offered beats. On release 1.2's RTL::
+
+    ERROR at 1347.651 ns (cycle 1348): 1 ps after rst_n rose: win_ready 1, vec_ready 0,
+      tgt_ready 0, res_valid 1; expected all 0 from the fall of rst_n until the next start
+    ERROR at 1348.500 ns (cycle 1348): clk edge after the rst_n pulse: beat accepted
+      (window 1, vector 0, target 0) after rst_n fell; expected none
+    ERROR at 782.520 ns (cycle 783): reg_ack is 1 after the cfg_rst_n pulse, expected 0
+      from the fall of cfg_rst_n until a new request is served
+    ERROR at 820.370 ns (cycle 820): DESCRIPTOR written right after the cfg_rst_n pulse:
+      address 08 reads 00000003, expected 0000000c
+
+Tile time at the worst offsets. A window loader took a beat only when both
+of its bank write queues had room, though two of the three beats of a
+predict group row write one bank only. The sequencer hands a beat on only
+once both loaders have it, so a beat held for the other bank's full queue
+also held the other window's loader, whose banks then stood without writes
+while its engine waited for a group. Footprints that move smoothly along a
+pan did not reach this; footprints that jump between three-word offsets
+from tile to tile lost the bank budget's margin. A loader now waits only
+for the queues that the beat writes. The ``offsets`` run adds nine jump
+passes: 13 by 4 with each tile's highest and lowest three-word ``ix`` on
+the two sides, and 64, 120, 240, 2, 4, 5, 7 and 10 tiles wide with the
+offsets drawn for each tile. The sign-off configuration gains goals on the
+13 by 4 pass, smooth and jump, and on the 64, 120 and 240-wide jump
+passes. Three other repairs were tried in simulation and dropped: writes
+first when either fetch waits (13 by 4 jump pass at 42.82 cycles a tile, 8
+late), writes first while only the needed group is loaded (worse, since
+the writes starved the lanes) and deeper write queues (met the goals, but
+cost 2,100 to 4,400 cells and slowed the 2-wide pass from 43.33 to 43.67).
+
+.. list-table:: Jump passes, cycles a tile / late cycles (bench)
+   :header-rows: 1
+
+   * - pass
+     - release 1.2's RTL
+     - mended RTL
+   * - 13 by 4
+     - 43.43 / 39 (2215 cycles; 2225 as the first pass after reset)
+     - 42.67 / 0 (2176)
+   * - 64 by 2
+     - 42.92 / 32
+     - 42.67 / 0
+   * - 120 by 3
+     - 42.85 / 66
+     - 42.67 / -1
+   * - 240 by 2
+     - 43.22 / 262
+     - 42.67 / -1
+   * - 10 by 3
+     - 43.03 / 10
+     - 42.66 / -1
+   * - 2 by 3
+     - 43.60 / 4
+     - 43.60 / 4 (bank budget 44)
+
+Every other bench figure is unchanged: latency 8 cycles, predict 42.67 and
+update 50.50 cycles a tile in ``workload``, 51.51 in ``fields``, and every
+smooth ``offsets`` pass as before. ``make verify`` on the mended RTL
+(the content of ``ffcf358``) passed the bench, coverage (lines 99.58%,
+branches 99.58%) and mutants (30 of 30 caught over all modules, 16 of 20 in
+control logic). The four control survivors are those of release 1.1
+(``u_lift.tgt_tile_end`` stuck at 0, and three in the sequencer's
+``results_done_q`` and ``enable_b`` logic).
+
+Runs
+----
+
+Run 34 (``01902d9``, the ``REVISION`` register and the reset gating, 8
+threads) went through synthesis (143,569 cells) and placement, and the
+early sign-off on its placed database passed (lock, placement, exceptions,
+constrained, sdc). It was stopped when the fetch mend landed. Run 35
+(``6d767fc``, with the fetch mend, 10 threads; 142,922 cells) was stopped
+in the clock tree stage when the loader mend landed.
+
+Run 36 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on a fresh
+clone of ``ffcf358`` with an empty build folder, from 01:56 UTC on
+2026-12-26.
