@@ -1094,7 +1094,8 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
      - random gaps on all input streams and ``res_ready`` low 40% of the time
      -
    * - ``gaps``
-     - target gaps of up to 20 cycles, window gaps, a 5/3 and a Haar predict
+     - target gaps of up to 20 cycles, window gaps, a 5/3 and a Haar predict,
+       then a 5/3 predict whose last window group is sent after its last result
      - ``latency_cycles``
    * - ``core_reset``
      - ``rst_n`` at a random point of a cycle with the lanes stalled and every

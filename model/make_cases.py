@@ -315,8 +315,24 @@ def gaps():
     for five_three in (True, False):
         group = mctf.run_group(frames, motion, five_three=five_three)
         steps += pick(group, "forward predict 1")
+
+    # Both sides point 19 to 24 pels left, so that no tile of the last row reads
+    # the row's last window group and the testbench can send it after the last result
+    late_source = random.Random(1106)
+    late_width, late_height = 4, 2
+    late_frames = make_frames(late_source, late_width, late_height, (22, 0), noise=6, contrast=1.0)
+    late_motion = {}
+    for odd in (1, 3):
+        late_motion[odd] = mctf.OddMotion(
+            pan_field(late_source, late_width, late_height, (-22, 0.5), 6, 0.02),
+            pan_field(late_source, late_width, late_height, (-21, -0.5), 6, 0.02),
+            zero_thresholds(late_width, late_height))
+    late = mctf.run_group(late_frames, late_motion, five_three=True)
+    steps += pick(late, "forward predict 1")
     return Case("gaps", "5/3 forward predict of frame 1, then Haar forward predict of frame 1, "
-                "8 by 2 tiles", steps, data=[(frames, motion)])
+                "8 by 2 tiles, then 5/3 forward predict of frame 1 on 4 by 2 tiles with both "
+                "vectors of every tile 19 to 24 pels left", steps,
+                data=[(frames, motion), (late_frames, late_motion)])
 
 
 # Width, height and seed of each offsets pass. The first is the 8-wide pass of the
