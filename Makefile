@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 ORFS_VARIANT = $(ORFS) FLOW_VARIANT=$(VARIANT)
 
 .PHONY: synth floorplan place cts grt route eco final gds views signoff-early check-floorplan clean \
-	cases check-cases bench verify ci signoff check-cells clock-report reset-paths four-state four-state-self-test scan-flush power-ratios layout-picture
+	cases check-cases model-tests bench verify ci signoff check-cells clock-report reset-paths four-state four-state-self-test scan-flush power-ratios layout-picture
 
 synth:
 	$(ORFS) synth DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL'
@@ -128,6 +128,9 @@ cases:
 check-cases:
 	$(PYTHON_EXE) model/make_cases.py --check
 
+model-tests:
+	$(PYTHON_EXE) model/test_model.py
+
 bench:
 	signoff run signoff/mctf.toml --only lock,design,bench --out build/signoff-bench
 
@@ -136,7 +139,7 @@ verify:
 
 # CI: the RTL checks beside the flow through global placement, then the
 # early sign-off and the floorplan check on the placed database.
-ci: check-recipes
+ci: check-recipes model-tests
 	$(MAKE) --no-print-directory -j2 verify place
 	$(MAKE) --no-print-directory signoff-early check-floorplan check-cells
 

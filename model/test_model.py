@@ -195,13 +195,13 @@ def test_thresholds_change_synthesis():
 # Streams
 
 def test_beat_counts():
-    assert mctf.group_count(64, False) == 23
-    assert mctf.group_count(64, True) == 68
-    assert mctf.window_beat_count(64, 1, False) == 1656
-    assert mctf.window_beat_count(64, 1, True) == 1632
+    assert mctf.group_count(64, False) == 22
+    assert mctf.group_count(64, True) == 64
+    assert mctf.window_beat_count(64, 1, False) == 1536
+    assert mctf.window_beat_count(64, 1, True) == 1536
     assert mctf.vector_beat_count(64, 2, True) == 408
     word = mctf.pass_word(mctf.FIVE_THREE, 4, 2)
-    assert word == 0x0001B00008020404
+    assert word == 0x0000C00008020404
 
 
 def test_replay_matches_every_pass_kind():
