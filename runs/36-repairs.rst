@@ -114,6 +114,29 @@ control logic). The four control survivors are those of release 1.1
 (``u_lift.tgt_tile_end`` stuck at 0, and three in the sequencer's
 ``results_done_q`` and ``enable_b`` logic).
 
+Mutants
+-------
+
+The mutant check on the mended RTL left the four control survivors of
+release 1.1. Two of them, ``results_done_q`` never set and its clear
+inverted, show only when a pass's last window or vector beats come after
+its last result, which no run did. The ``gaps`` run now ends with a 4 by 2
+pass whose vectors all point 19 to 24 pels left, so that no result needs
+the last window group of the last tile row, and holds those 24 beats back
+for 1,000 cycles. The block must take them after the last result, and
+``STATUS`` must read ``busy`` 0 four cycles after the last one. Both
+mutants now fail it::
+
+    ERROR at 13956.370 ns (cycle 13956): pass 2: STATUS reads 00080001 from 4 cycles
+      after the last window beat, which came after the last result; expected 00080000
+
+``make verify`` at ``c3712c1``: mutants 30 of 30 over all modules and 18 of
+20 in control logic (was 16 of 20), lines 99.52% and branches 99.32%. The
+two left, ``u_lift.tgt_tile_end`` stuck at 0 and ``enable_b`` without its
+reset, showed no difference at the ports in any run or in a cycle-by-cycle
+comparison of the lift's ready decision (180,100 cycles), and no legal use
+was found that shows them; they are listed as known weaknesses, not proved.
+
 Runs
 ----
 

@@ -92,8 +92,8 @@ figures come from `make verify` on the mended RTL (the content of
 | port skew | at most 50 ps (`clk`, `func`) | 47.5 ps at SS, 34.6 ps at TT, 26.3 ps at FF (1,511 port registers, mean 441.9 ps at SS) | run 29 |
 | clock tree (own measurement) | none set | `clk` insertion 419.5 to 540.1 ps (mean 476.4, skew 120.5) slow, 266.4 to 341.3 ps (mean 297.1, skew 74.8) fast | run 29, `scripts/clock_report.tcl`, extracted |
 | clock slew at the registers | at most 60 ps at TT | 50.9 ps | run 29 |
-| line and branch coverage | at least 90% | 99.58% lines, 99.58% branches | `make verify`, `ffcf358`, also in CI (`make ci`) |
-| mutants caught | 85% of all, 70% of control | 100%, 80% | `make verify`, `ffcf358` |
+| line and branch coverage | at least 90% | 99.52% lines, 99.32% branches | `make verify`, `c3712c1`, also in CI (`make ci`) |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) | `make verify`, `c3712c1` |
 | idle and Haar standard-cell power | at most 15% and 75% of full load | 5.10% and 61.63% (80.75 mW at full load, 4.12 mW idle, 49.77 mW Haar) | run 29, `scripts/power_ratios.py` |
 | power at full load | none set | 125.2 mW by the sign-off, which adds the SRAMs' stated 29 mW to their Liberty power; 109.75 mW in the hand-off power views, which count the SRAMs at their stated power only | run 29 |
 | static IR drop | at most 3% a rail | 1.19% VDD (8.35 mV), 1.23% VSS (8.62 mV) | run 29 |
@@ -127,8 +127,9 @@ antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
 ## Status
 
 The RTL, testbench and test cases at `ffcf358` hold the three repairs and
-their tests. `make verify` on them passes the bench (16 of 16 items),
-coverage and mutants. Run 36 lays the RTL out anew from a clean checkout
+their tests, and later commits add bench tests and documents only. `make
+verify` at `c3712c1` passes the bench (16 of 16 items), coverage and
+mutants. Run 36 lays the RTL out anew from a clean checkout
 and signs it off with `signoff/mctf.toml`; until it ends, the last layout
 that was built and judged is release 1.2's (run 33), which has the three
 faults.
@@ -147,9 +148,12 @@ Closed:
   tile with no late cycle, in simulation. The sign-off holds 8, 16, 64,
   120 and 240 tiles wide and 13 by 4, and the jump passes at 13 by 4, 64,
   120 and 240, by goals.
-* Full RTL at six lanes. Every bench run passes, with 99.58% of lines and
-  99.58% of branches covered and mutants caught above their limits (100% of
-  all, 80% of control); CI runs coverage and mutants with the bench.
+* Full RTL at six lanes. Every bench run passes, with 99.52% of lines and
+  99.32% of branches covered and mutants caught above their limits (100% of
+  all, 90% of control); CI runs coverage and mutants with the bench. The
+  `gaps` run holds a pass's last window group, which no result needs, back
+  past its last result, and checks that `busy` falls within 4 `clk` cycles
+  of that beat.
 * Constraints for `func` and `shift`, and the flow from RTL to GDS with the
   fixed outline, the designed floorplan, scan, clock tree, routing, a
   scripted ECO that balances the port registers at their clock gates on the
@@ -194,10 +198,12 @@ Known weaknesses, not sign-off items:
   miss that the threshold-voltage step cannot mend, as in run 27.
 * Release 1.0's hold at FF has 3.8 ps left inside the block (run 24), under
   the 6 ps that the sign-off now asks for.
-* Mutant survivors in control logic: `u_lift.tgt_tile_end` stuck at 0, and
-  three in the sequencer's pass-end and clock-enable logic
-  (`results_done_q`, `enable_b` under reset); the operand credits and the
-  clock gates make their effects unobservable at the ports in every run.
+* Mutant survivors in control logic: `u_lift.tgt_tile_end` stuck at 0, whose
+  pass-end and tile-start terms the operand credit already implies, and
+  `u_sequencer.enable_b` without its reset, which only runs engine B's
+  clock while it is idle until the next start. No legal use of the ports
+  was found that shows either; neither is proved equivalent (the
+  sign-off's proof was undecided).
 * The bench's `edges` run holds `res_ready` at 75% and draws gaps, so its
   one-tile-wide passes do not run with every stream valid, and no committed
   run puts a one-tile-wide update pass first after reset.
