@@ -318,10 +318,37 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 157,159 cells (70 added, 18 removed, 0 moved), 21,414.5 um2; ``SIGNOFF OPEN``, 28 passed
+   * - 34
+     - ``01902d9`` (``REVISION`` in the RTL, reset gating)
+     - placement and the early sign-off (passed: lock, placement, exceptions, constrained, sdc); stopped for the fetch mend
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - 143,569 cells synthesised
+   * - 35
+     - ``6d767fc`` (with the fetch mend)
+     - stopped in the clock tree stage for the loader mend
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - 142,922 cells synthesised
+   * - 36
+     - ``ffcf358``, from a clean checkout (the three repairs, new layout)
+     - running: clock tree 9,703 hold buffers, global route with no overflow and 406 hold buffers (999,334 um), detailed route from 03:10 UTC
+     - not yet
+     - not yet
+     - not yet
+     - 0
+     - not yet
+     - 142,987 cells synthesised
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``), and ``release-1.0.rst``,
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 36 ``36-repairs.rst``), and ``release-1.0.rst``,
 ``release-1.1.rst`` and ``release-1.2.rst`` for the releases.
