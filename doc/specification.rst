@@ -410,8 +410,10 @@ Units and pipeline
      - the four-phase crossing from ``cfg_clk`` into the core
    * - wrappers
      - ``mctf_ram_256x128``, ``mctf_ram_256x32``, ``mctf_ram_64x28``,
-       ``mctf_clock_gate``, ``mctf_sync``, ``mctf_reset_sync``
-     - SRAM macros, integrated clock gates, synchronizers
+       ``mctf_clock_gate``, ``mctf_sync``, ``mctf_reset_sync``,
+       ``mctf_revision_bit``
+     - SRAM macros, integrated clock gates, synchronizers, the tie-cell
+       pairs of ``REVISION.layout``
 
 The lane count is the parameter ``LANES``, set to 6. The tile time is then
 ``256 / 6 = 42.67`` cycles, and Memories shows why the banks cannot feed more.
@@ -1112,9 +1114,9 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
      -
    * - ``registers``
      - reset values, decoding, read-only and unmapped addresses, a start while
-       busy, descriptor and geometry writes in mid-pass, zero geometry; in the
-       bench of release 1.2 also the ``REVISION`` value, writes to it that
-       change nothing, and the first unmapped address above it (0x1C)
+       busy, descriptor and geometry writes in mid-pass, zero geometry, the
+       ``REVISION`` value, writes to it that change nothing, and the first
+       unmapped address above it (0x1C)
      -
    * - ``offsets``
      - every footprint row of every tile at a three-word offset, on 8 by 2
