@@ -149,4 +149,30 @@ in the clock tree stage when the loader mend landed.
 
 Run 36 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on a fresh
 clone of ``ffcf358`` with an empty build folder, from 01:56 UTC on
-2026-12-26.
+2026-12-26. The machine had no swap at first; a 24 GB swap file was added
+by hand at 03:44 UTC, in the detailed route's first pass, which later used
+up to 47.2 GB. Detailed routing has been far slower than run 29's (78 min
+in all there): its first two passes took about an hour each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 142,987 cells (run 29: 143,006), 01:56 to 02:08 UTC
+   * - floorplan and placement
+     - to 02:33 UTC
+   * - clock tree
+     - 9,703 hold buffers (run 29: 9,540), to 02:53 UTC
+   * - global route
+     - no overflow, 406 hold buffers (run 29: 613), 999,334 um of global
+       route, to 03:12 UTC
+   * - detailed route
+     - from 03:23 UTC; 47,597 violations after the first pass and 6,659
+       after the second, in its third pass at 05:50 UTC
+   * - hold ECO, final stage, GDS, sign-off run, own checks
+     - not reached at 05:50 UTC
+
+The run had no verdict when this record was written. Nothing of its layout
+is judged here.
