@@ -170,9 +170,9 @@ in all there): its first two passes took about an hour each.
        route, to 03:12 UTC
    * - detailed route
      - from 03:23 UTC; 47,597 violations after the first pass and 6,659
-       after the second, in its third pass at 05:50 UTC
+       after the second, in its third pass at 05:45 UTC
    * - hold ECO, final stage, GDS, sign-off run, own checks
-     - not reached at 05:50 UTC
+     - not reached at 05:45 UTC
 
 The run had no verdict when this record was written. Nothing of its layout
 is judged here.
