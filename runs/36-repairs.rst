@@ -169,10 +169,19 @@ in all there): its first two passes took about an hour each.
      - no overflow, 406 hold buffers (run 29: 613), 999,334 um of global
        route, to 03:12 UTC
    * - detailed route
-     - from 03:23 UTC; 47,597 violations after the first pass and 6,659
-       after the second, in its third pass at 05:45 UTC
-   * - hold ECO, final stage, GDS, sign-off run, own checks
-     - not reached at 05:45 UTC
+     - 03:23 to 06:21 UTC (178 min, peak 47.8 GB); 47,597 violations after
+       the first pass, 6,659 after the second and 4,972 after the third,
+       then 0; 737,276 um of wire (run 29: 724,916)
+   * - hold ECO, round 1, setup session
+     - port balancing: 40 gate copies -22.0 to +16.3 ps from the mean of
+       1,512 port registers (467.4 ps at SS), one buffer, then -17.8 to
+       +16.3 ps; setup at SS -19.0 ps before sizing (run 29: +6.1), +16.0
+       ps after 41 cells resized (run 29: +17.6 after 105); 30 endpoints
+       below 14 ps of hold at SS
+   * - hold ECO, round 1, hold session and its full reroute
+     - running at 06:35 UTC
+   * - final stage, GDS, sign-off run, own checks
+     - not reached at 06:35 UTC
 
 The run had no verdict when this record was written. Nothing of its layout
 is judged here.

@@ -338,7 +338,7 @@ tree; area is the standard-cell area over the core.
      - 142,922 cells synthesised
    * - 36
      - ``ffcf358``, from a clean checkout (the three repairs, new layout)
-     - clock tree 9,703 hold buffers, global route with no overflow and 406 hold buffers (999,334 um), detailed route from 03:23 UTC (47,597 and 6,659 violations after its first two passes), in its third pass at 05:45 UTC with no verdict
+     - clock tree 9,703 hold buffers, global route with no overflow and 406 hold buffers (999,334 um), detailed route 03:23 to 06:21 UTC with 0 violations (737,276 um), hold ECO round 1: setup at SS -19.0 ps before sizing and +16.0 ps after, its reroute running at 06:35 UTC with no verdict
      - not yet
      - not yet
      - not yet

@@ -12,9 +12,10 @@ The RTL at `ffcf358` mends three faults of release 1.2 and carries release
 1.2's `REVISION` register in the RTL itself, with its `layout` field at 2.
 It is laid out anew by run 36, `make signoff NUM_CORES=12
 SIGNOFF_ARGS=--record` on a clean checkout of `ffcf358`, started at 01:56
-UTC on 2026-12-26 (`runs/36-repairs.rst`). At 05:45 UTC it was in its
-detailed route, after synthesis (142,987 cells), placement, the clock tree
-and a global route with no overflow. **Run 36 has no sign-off verdict, so
+UTC on 2026-12-26 (`runs/36-repairs.rst`). At 06:35 UTC it was in the
+hold ECO's first round, after synthesis (142,987 cells), placement, the
+clock tree, a global route with no overflow and a detailed route with no
+violation; the round's sizing had left +16.0 ps of setup at SS. **Run 36 has no sign-off verdict, so
 the new layout is neither signed off nor released, and no figure of its
 layout is given here yet.** The layout figures below are those of release 1.1's
 layout (run 29), which release 1.2 keeps under its ECO; the bench figures
@@ -54,7 +55,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `ffcf358` | 36 (`runs/36-repairs.rst`), in detailed route at 05:45 UTC | none yet |
+| new layout | `ffcf358` | 36 (`runs/36-repairs.rst`), in the hold ECO at 06:35 UTC | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -168,10 +169,11 @@ Closed:
 
 Open:
 
-* The new layout (run 36) has no sign-off verdict yet: at 05:45 UTC it was
-  in its detailed route, whose first two passes left 47,597 and 6,659
-  violations to repair, and the hold ECO, the final stage, the GDS, the
-  sign-off run and the own checks were still to come. Its figures and
+* The new layout (run 36) has no sign-off verdict yet: at 06:35 UTC it was
+  in the hold ECO's first round, whose full reroute, the final stage, the
+  GDS, the sign-off run and the own checks were still to come (the
+  detailed route alone took 178 min on this machine, against 78 min in run
+  29). Its figures and
   hand-off views are not in this README, and the integration notes still
   give the figures of release 1.1's layout (run 29). The check of
   `make reset-paths` on a bad input (a bound too short to meet) waits for
