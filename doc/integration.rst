@@ -26,8 +26,8 @@ off (run 33, see the README), and its RTL has three faults that the current
 RTL mends: one-tile-wide predict passes, reset pulses that hold no clock
 edge, and the tile time where footprints jump between three-word offsets
 (``runs/36-repairs.rst``). The current RTL carries ``REVISION`` itself,
-with ``layout`` at 2, and is laid out anew by run 36. Until that run has
-ended, the figures in the sections below are release 1.1's (run 29). The
+with ``layout`` at 2, and is laid out anew by run 37 (run 36 was stopped
+before its verdict). Until that run has ended, the figures in the sections below are release 1.1's (run 29). The
 new layout comes from the same flow scripts, which set the outline, the
 pins and the grid, but its cells, wiring and timing views differ, and the
 top must take the views of the layout that it integrates.

@@ -1,4 +1,4 @@
-Runs 34 to 36: three repairs and a new layout
+Runs 34 to 37: three repairs and a new layout
 =============================================
 
 Release 1.2 (``0da0d60``) had three faults in its RTL and one in its
@@ -179,9 +179,42 @@ in all there): its first two passes took about an hour each.
        ps after 41 cells resized (run 29: +17.6 after 105); 30 endpoints
        below 14 ps of hold at SS
    * - hold ECO, round 1, hold session and its full reroute
-     - running at 06:35 UTC
+     - 195 slew buffers, 12,998 touched nets, then the wires of all 143,636
+       signal nets destroyed with the guides kept; the reroute's first pass
+       left 49,148 violations (52 min) and its second 6,781 (86 min)
    * - final stage, GDS, sign-off run, own checks
-     - not reached at 06:35 UTC
+     - not reached
 
-The run had no verdict when this record was written. Nothing of its layout
-is judged here.
+The session that ran it ended soon after 06:35 UTC and stopped the ECO. A later
+session resumed it at 07:17 UTC from the saved ``5_route.odb`` in the
+same build folder, with the checkout at ``5c3e1e8`` (the same RTL,
+constraints, flow and sign-off configuration as ``ffcf358``; only bench
+tests and documents differ), with ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record``. The ECO round repeated its figures exactly (one
+port balancing buffer, 41 cells resized, +16.0 ps of setup at SS, 195
+slew buffers, 12,998 touched nets). Its reroute began at 07:29 UTC and
+was in its third pass when that session ended at about 10:20 UTC, which
+stopped the run and emptied the build folder. Run 36 has no verdict, and
+nothing of its layout is judged here.
+
+Run 37 is the same command on a fresh clone of ``5c3e1e8`` with an empty
+build folder and the 24 GB swap file in place from the start, from 10:31
+UTC on 2026-12-26, on a machine that runs the flow faster than run 36's
+(synthesis 8 min against 12, placement done after 30 min against 37).
+Every figure to the global route repeats run 36's exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 142,987 cells, 10:31 to 10:39 UTC
+   * - floorplan and placement
+     - to 11:01 UTC
+   * - clock tree
+     - 9,703 hold buffers, to 11:17 UTC
+   * - global route
+     - no overflow, 406 hold buffers, 999,334 um, to 11:39 UTC
+   * - detailed route
+     - from 11:39 UTC

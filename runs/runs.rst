@@ -338,7 +338,16 @@ tree; area is the standard-cell area over the core.
      - 142,922 cells synthesised
    * - 36
      - ``ffcf358``, from a clean checkout (the three repairs, new layout)
-     - clock tree 9,703 hold buffers, global route with no overflow and 406 hold buffers (999,334 um), detailed route 03:23 to 06:21 UTC with 0 violations (737,276 um), hold ECO round 1: setup at SS -19.0 ps before sizing and +16.0 ps after, its reroute running at 06:35 UTC with no verdict
+     - clock tree 9,703 hold buffers, global route with no overflow and 406 hold buffers (999,334 um), detailed route 03:23 to 06:21 UTC with 0 violations (737,276 um), hold ECO round 1: setup at SS -19.0 ps before sizing and +16.0 ps after; resumed from its routed database at ``5c3e1e8``, stopped in the ECO's reroute when its sessions ended, no verdict
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 after the detailed route
+     - 142,987 cells synthesised
+   * - 37
+     - ``5c3e1e8``, from a clean checkout (the RTL, constraints and flow of ``ffcf358``)
+     - figures to the global route as run 36's; detailed route from 11:39 UTC
      - not yet
      - not yet
      - not yet
@@ -350,5 +359,5 @@ Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 36 ``36-repairs.rst``), and ``release-1.0.rst``,
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 37 ``36-repairs.rst``), and ``release-1.0.rst``,
 ``release-1.1.rst`` and ``release-1.2.rst`` for the releases.

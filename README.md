@@ -10,16 +10,17 @@ judged by the `signoff` command.
 
 The RTL at `ffcf358` mends three faults of release 1.2 and carries release
 1.2's `REVISION` register in the RTL itself, with its `layout` field at 2.
-It is laid out anew by run 36, `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` on a clean checkout of `ffcf358`, started at 01:56
-UTC on 2026-12-26 (`runs/36-repairs.rst`). At 06:35 UTC it was in the
-hold ECO's first round, after synthesis (142,987 cells), placement, the
-clock tree, a global route with no overflow and a detailed route with no
-violation; the round's sizing had left +16.0 ps of setup at SS. **Run 36 has no sign-off verdict, so
-the new layout is neither signed off nor released, and no figure of its
-layout is given here yet.** The layout figures below are those of release 1.1's
-layout (run 29), which release 1.2 keeps under its ECO; the bench figures
-are those of the mended RTL.
+Run 36, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean
+checkout of `ffcf358`, was stopped by the end of its sessions in the hold
+ECO's reroute, after a detailed route with no violation, and left no
+verdict. Run 37 is the same command on a clean checkout of `5c3e1e8` (the
+same RTL, constraints, flow and sign-off configuration), started at 10:31
+UTC on 2026-12-26 (`runs/36-repairs.rst`); every figure to the global route
+repeats run 36's, and at 12:40 UTC it was in its detailed route. **The new
+layout has no sign-off verdict yet, so it is neither signed off nor
+released, and no figure of its layout is given here.** The layout figures
+below are those of release 1.1's layout (run 29), which release 1.2 keeps
+under its ECO; the bench figures are those of the mended RTL.
 
 The three faults, each mended at its cause and each with a bench test that
 fails on release 1.2's RTL and passes now:
@@ -55,7 +56,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `ffcf358` | 36 (`runs/36-repairs.rst`), in the hold ECO at 06:35 UTC | none yet |
+| new layout | `5c3e1e8` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the detailed route at 12:40 UTC; run 36 on `ffcf358` stopped in its hold ECO | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -132,7 +133,7 @@ antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
 The RTL, testbench and test cases at `ffcf358` hold the three repairs and
 their tests, and later commits add bench tests and documents only. `make
 verify` at `c3712c1` passes the bench (16 of 16 items), coverage and
-mutants. Run 36 lays the RTL out anew from a clean checkout
+mutants. Run 37 lays the RTL out anew from a clean checkout
 and signs it off with `signoff/mctf.toml`; until it ends, the last layout
 that was built and judged is release 1.2's (run 33), which has the three
 faults.
@@ -169,15 +170,14 @@ Closed:
 
 Open:
 
-* The new layout (run 36) has no sign-off verdict yet: at 06:35 UTC it was
-  in the hold ECO's first round, whose full reroute, the final stage, the
-  GDS, the sign-off run and the own checks were still to come (the
-  detailed route alone took 178 min on this machine, against 78 min in run
-  29). Its figures and
-  hand-off views are not in this README, and the integration notes still
-  give the figures of release 1.1's layout (run 29). The check of
-  `make reset-paths` on a bad input (a bound too short to meet) waits for
-  its final database too.
+* The new layout has no sign-off verdict yet. Run 36 was stopped in its
+  hold ECO's reroute when its sessions ended; run 37 was in its detailed
+  route at 12:40 UTC, with the hold ECO, the final stage, the GDS, the
+  sign-off run and the own checks still to come. Its figures and hand-off
+  views are not in this README, and the integration notes still give the
+  figures of release 1.1's layout (run 29). The check of `make
+  reset-paths` on a bad input (a bound too short to meet) waits for its
+  final database too.
 * Release 1.2 is not signed off (`SIGNOFF OPEN mctf_eco1` in run 33, on
   the goal `nets_rerouted`: ECO 1's route rebuilt every signal net after
   three attempts at routing only the changed nets failed,
