@@ -46,13 +46,16 @@ route: grt
 	$(ORFS) route DONT_USE_CELLS='$(DONT_USE)'
 
 # Hold ECO on the routed database, in rounds (flow/eco_rounds.py says how
-# they run and when they stop). The detailed route's 5_route.odb stays as it
-# wrote it; the ECO's result is 5_eco.odb, which the final stage reads. The
-# stage runs again only when the content of its inputs changes.
-ECO_ROUNDS ?= 1
+# they run and when they stop). With ECO_ROUNDS 0, round 0 checks the
+# detailed route's database first and no round runs if it keeps every
+# margin, after the threshold-voltage step if need be. The detailed route's
+# 5_route.odb stays as it wrote it; the ECO's result is 5_eco.odb, which the
+# final stage reads. The stage runs again only when the content of its
+# inputs changes.
+ECO_ROUNDS ?= 0
 ECO_MAX_ROUNDS ?= 3
 ECO_INPUTS = $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route.sdc flow/eco_rounds.py flow/eco_hold.tcl flow/eco_access.py \
-	flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/clock_gates.tcl flow/test_free.tcl flow/config.mk \
+	flow/eco_route.tcl flow/eco_check.tcl flow/eco_vt.tcl flow/clock_gates.tcl flow/port_registers.tcl flow/test_free.tcl flow/config.mk \
 	constraints/func.sdc
 eco: route
 	$(PYTHON_EXE) flow/eco_rounds.py --results $(BASE_RESULTS) --rounds $(ECO_ROUNDS) --max-rounds $(ECO_MAX_ROUNDS) \

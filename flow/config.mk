@@ -119,6 +119,10 @@ export MCTF_ECO_SETUP_MARGIN = 15
 export MCTF_ECO_SETUP_KEEP = 12
 export MCTF_ECO_CHECK_HOLD_MARGIN  = 6
 export MCTF_ECO_CHECK_LIMIT_MARGIN = 0.01
+# The check of the detailed route's database (round 0) holds every port
+# register's clock arrival within this many ps of their mean, 5 ps inside
+# the 50 ps that the port budgets allow, since no round has balanced them
+export MCTF_ECO_CHECK_PORT_SPREAD = 45
 export MCTF_ECO_BUFFER      = BUFx2_ASAP7_75t_L
 export MCTF_ECO_FAST_STEP   = 10
 export MCTF_ECO_SLOW_STEP   = 20

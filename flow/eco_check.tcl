@@ -1,4 +1,5 @@
-# ECO check on the rerouted database, one corner a session
+# ECO check on the routed database (the detailed route's, or a round's), one
+# corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(MCTF_CORNER)
@@ -41,9 +42,25 @@ lappend rows hold $hold_worst $hold_margin $hold_short [expr {$hold_short > 0}]
 set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set setup_short [llength [find_timing_paths -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $setup_margin]]
-# Setup is reported but starts no round: the next round's setup step sizes
-# only, and a miss of the setup margin here is left to the sign-off.
-lappend rows setup $setup_worst $setup_margin $setup_short 0
+# After a round, setup is reported but starts no round: the next round's
+# setup step sizes only, and a miss of the setup margin there is left to the
+# sign-off. On the detailed route's database (round 0, and 0v after its
+# threshold-voltage step) no round has sized for setup yet, so a miss of the
+# margin starts round 1.
+set untouched [string match {0*} $round]
+lappend rows setup $setup_worst $setup_margin $setup_short [expr {$untouched && $setup_short > 0}]
+
+# Port registers: the farthest register's clock arrival from their mean,
+# which the port budgets count from (port_registers.tcl). On the detailed
+# route's database (round 0 and 0v, which no round has balanced) a register farther
+# than MCTF_ECO_CHECK_PORT_SPREAD ps starts round 1, whose first step
+# balances them at their clock gates. After a round the row is reported only,
+# since a later round balances the gate copies by the same rule again.
+source $::env(MCTF_FLOW_DIR)/clock_gates.tcl
+source $::env(MCTF_FLOW_DIR)/port_registers.tcl
+set port_margin $::env(MCTF_ECO_CHECK_PORT_SPREAD)
+lassign [::mctf_port_spread [::mctf_port_registers] $port_margin] port_mean port_worst port_far
+lappend rows port $port_worst $port_margin $port_far [expr {$untouched && $port_far > 0}]
 
 # Slew and load limits. The plain report lists the worst pins first, and the
 # list must end in a pin that meets its limit with the margin, so that it
@@ -92,10 +109,10 @@ foreach section {"max slew" "max capacitance"} label {slew load} {
 set below 0
 set out [open $::env(RESULTS_DIR)/5_eco_check${round}_$corner.rpt w]
 puts $out "ECO check, round $round, $corner corner, [file tail $odb_file]"
-puts $out "Slack in ps; for slew and load, the least room under the limit in % of it."
+puts $out "Slack in ps; for port, the farthest port register's clock arrival from their mean in ps; for slew and load, the least room under the limit in % of it."
 puts $out [format "%-6s %10s %10s %8s  %s" check worst margin below status]
 foreach {check value margin count short} $rows {
-  set unit [expr {$check in {hold setup} ? "ps" : "%"}]
+  set unit [expr {$check in {hold setup port} ? "ps" : "%"}]
   set status [expr {$short ? "SHORT" : ($count > 0 ? "reported" : "met")}]
   puts $out [format "%-6s %8.1f%-2s %8.1f%-2s %8d  %s" $check $value $unit $margin $unit $count $status]
   incr below $short

@@ -259,11 +259,16 @@ database. Run 29 took 4 h 42 min at `NUM_CORES=12`, of which 1 h 18 min
 in detailed routing and 1 h 39 min in the hold ECO's one round and its
 threshold-voltage step, and detailed routing needs about 48 GB of memory
 (with swap), in the flow and in the hold ECO alike. The hold ECO
-(`flow/eco_rounds.py`) runs `ECO_ROUNDS` rounds and more while its check
-finds hold, slew or load short, up to `ECO_MAX_ROUNDS` (3), each a whole
-detailed route; after a round whose check is short only on slew or setup
-at SS it first tries the threshold-voltage step (`flow/eco_vt.tcl`), and
-it writes `5_eco.odb` for the final stage. `make eco`, `make final` and
+(`flow/eco_rounds.py`) first checks the detailed route's database at SS,
+FF and TT (round 0): hold, slew and load as after a round, and also setup
+at SS and the port registers' clock spread, since nothing has sized or
+balanced it yet. If every margin holds, at once or after the
+threshold-voltage step (`flow/eco_vt.tcl`), no round runs and no wire is
+routed again. Otherwise it runs rounds while its check finds hold, slew or
+load short, up to `ECO_MAX_ROUNDS` (3), each a whole detailed route
+(`ECO_ROUNDS=1` or more runs that many rounds whatever round 0 finds);
+after a round whose check is short only on slew or setup at SS it first
+tries the threshold-voltage step, and it writes `5_eco.odb` for the final stage. `make eco`, `make final` and
 `make gds` run their step only when the content of its inputs has changed
 since it last ended well (`scripts/stage.py`). `make unit-sizes` writes the
 size table by unit, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
