@@ -217,4 +217,61 @@ Every figure to the global route repeats run 36's exactly.
    * - global route
      - no overflow, 406 hold buffers, 999,334 um, to 11:39 UTC
    * - detailed route
-     - from 11:39 UTC
+     - 11:42 to 14:16 UTC (2 h 25 min, peak 47.9 GB); 47,597 violations
+       after the first pass, 6,659 after the second, 4,972 after the
+       third, then 0; 737,276 um of wire, as run 36
+   * - hold ECO, round 0 (``46fb1be``)
+     - check of the detailed route's database, 14:16 to 14:29 UTC: below
+       margin (table below), so round 1 runs
+   * - hold ECO, round 1
+     - from 14:29 UTC: port balancing, setup sizing and the figures of its
+       setup session as run 36's (one buffer ahead of
+       ``u_gate_window_b.u_cell_clone40``, 22.0 ps early; 75 endpoints below
+       15 ps of setup at SS, -19.0 ps before sizing)
+
+The run was started at ``5c3e1e8``, whose hold ECO always runs one round
+with a full reroute, which takes as long as the detailed route. The ECO of
+``46fb1be`` first checks the detailed route's database itself (round 0)
+and runs no round when every margin holds, at once or after the
+threshold-voltage step. Its first round was stopped three seconds after it
+started, the checkout moved to ``46fb1be`` (which changes only the hold
+ECO, its check, the Makefile's ECO defaults and the documents), and
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran again from the
+saved ``5_route.odb``; no stage before the ECO ran again.
+
+.. list-table:: Round 0: the detailed route's database (``5_eco_check0_*.rpt``)
+   :header-rows: 1
+
+   * - corner
+     - hold (margin 6 ps)
+     - setup (margin 15 ps)
+     - port spread (margin 45 ps)
+     - slew, least room (margin 1%)
+     - load, least room (margin 1%)
+   * - SS
+     - -18.8 ps, 6 endpoints below 6 ps: SHORT
+     - -19.0 ps, 75 below: SHORT
+     - 42.7 ps: met
+     - 3.1%: met
+     - 14.8%: met
+   * - FF
+     - -17.0 ps, 474 below: SHORT
+     - +211.7 ps: met
+     - 22.5 ps: met
+     - -3.8%, 23 pins: SHORT
+     - 10.7%: met
+   * - TT
+     - -15.7 ps, 23 below: SHORT
+     - +145.3 ps: met
+     - 30.5 ps: met
+     - 2.3%: met
+     - 13.2%: met
+
+Hold is short at every corner, so the threshold-voltage step cannot serve
+and round 1 runs. At SS a single endpoint misses hold, the scan input of
+``u_lift.u_gearbox_out.beat_q[28]`` (-18.8 ps); the next five are at +1.1
+to +4.2 ps, all scan inputs (a probe report on the same database and
+parasitics, not committed). The port row was seen to fail on a bad bound:
+the fast-corner check on the same database with
+``MCTF_ECO_CHECK_PORT_SPREAD=10`` reported ``port 22.5ps 10.0ps 97
+SHORT``.

@@ -346,13 +346,13 @@ tree; area is the standard-cell area over the core.
      - 0 after the detailed route
      - 142,987 cells synthesised
    * - 37
-     - ``5c3e1e8``, from a clean checkout (the RTL, constraints and flow of ``ffcf358``)
-     - figures to the global route as run 36's; detailed route from 11:39 UTC
-     - not yet
-     - not yet
-     - not yet
+     - ``5c3e1e8``, from a clean checkout (the RTL, constraints and flow of ``ffcf358``), its hold ECO from ``46fb1be``
+     - figures to the global route as run 36's; detailed route 11:42 to 14:16 UTC with 0 violations (737,276 um); hold ECO round 0 on the routed database: hold short at every corner; round 1 from 14:29 UTC
+     - -19.0 (routed, before the ECO)
+     - not timed
+     - -17.0 (routed, FF, before the ECO)
      - 0
-     - not yet
+     - 0 after the detailed route
      - 142,987 cells synthesised
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file

@@ -16,7 +16,11 @@ ECO's reroute, after a detailed route with no violation, and left no
 verdict. Run 37 is the same command on a clean checkout of `5c3e1e8` (the
 same RTL, constraints, flow and sign-off configuration), started at 10:31
 UTC on 2026-12-26 (`runs/36-repairs.rst`); every figure to the global route
-repeats run 36's, and at 12:40 UTC it was in its detailed route. **The new
+repeats run 36's, its detailed route ended with no violation (737,276 um,
+2 h 25 min), and its hold ECO, moved to `46fb1be` before its first round,
+found hold short at every corner on the routed database (round 0), so at
+14:40 UTC it was in its first round, whose full reroute takes about as
+long as the detailed route. **The new
 layout has no sign-off verdict yet, so it is neither signed off nor
 released, and no figure of its layout is given here.** The layout figures
 below are those of release 1.1's layout (run 29), which release 1.2 keeps
@@ -56,7 +60,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `5c3e1e8` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the detailed route at 12:40 UTC; run 36 on `ffcf358` stopped in its hold ECO | none yet |
+| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the hold ECO's first round at 14:40 UTC; run 36 on `ffcf358` stopped in its hold ECO | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -160,7 +164,9 @@ Closed:
   of that beat.
 * Constraints for `func` and `shift`, and the flow from RTL to GDS with the
   fixed outline, the designed floorplan, scan, clock tree, routing, a
-  scripted ECO that balances the port registers at their clock gates on the
+  scripted ECO that checks the detailed route's database first and runs no
+  round when it keeps every margin, balances the port registers at their
+  clock gates on the
   extracted wiring, repairs setup, hold, slew and load, checks its own route
   at SS, FF and TT, mends slew and setup at SS by threshold voltage without
   a route, and runs again while hold, slew or load is short, fill, GDS and
@@ -171,13 +177,14 @@ Closed:
 Open:
 
 * The new layout has no sign-off verdict yet. Run 36 was stopped in its
-  hold ECO's reroute when its sessions ended; run 37 was in its detailed
-  route at 12:40 UTC, with the hold ECO, the final stage, the GDS, the
-  sign-off run and the own checks still to come. Its figures and hand-off
-  views are not in this README, and the integration notes still give the
-  figures of release 1.1's layout (run 29). The check of `make
-  reset-paths` on a bad input (a bound too short to meet) waits for its
-  final database too.
+  hold ECO's reroute when its sessions ended; run 37 was in its hold ECO's
+  first round at 14:40 UTC (round 0 on the routed database: hold -18.8 ps
+  at SS, -17.0 ps at FF with 474 endpoints under 6 ps, -15.7 ps at TT),
+  with the round's full reroute, the final stage, the GDS, the sign-off
+  run and the own checks still to come. Its figures and hand-off views are
+  not in this README, and the integration notes still give the figures of
+  release 1.1's layout (run 29). The check of `make reset-paths` on a bad
+  input (a bound too short to meet) waits for its final database too.
 * Release 1.2 is not signed off (`SIGNOFF OPEN mctf_eco1` in run 33, on
   the goal `nets_rerouted`: ECO 1's route rebuilt every signal net after
   three attempts at routing only the changed nets failed,
