@@ -227,7 +227,13 @@ Every figure to the global route repeats run 36's exactly.
      - from 14:29 UTC: port balancing, setup sizing and the figures of its
        setup session as run 36's (one buffer ahead of
        ``u_gate_window_b.u_cell_clone40``, 22.0 ps early; 75 endpoints below
-       15 ps of setup at SS, -19.0 ps before sizing)
+       15 ps of setup at SS, -19.0 ps before sizing, 41 cells resized). Hold
+       session: 6,114 endpoints below 14 ps of hold at FF, 6,462 hold
+       buffers, 56 scan port buffers, 195 slew buffers, 12,998 touched nets,
+       then the wires of all 143,636 signal nets destroyed with the guides
+       kept. Its reroute from 14:47 UTC left 49,148 violations after the
+       first pass (45 min, as run 36's) and was in its second pass at 15:50
+       UTC
 
 The run was started at ``5c3e1e8``, whose hold ECO always runs one round
 with a full reroute, which takes as long as the detailed route. The ECO of

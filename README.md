@@ -18,9 +18,11 @@ same RTL, constraints, flow and sign-off configuration), started at 10:31
 UTC on 2026-12-26 (`runs/36-repairs.rst`); every figure to the global route
 repeats run 36's, its detailed route ended with no violation (737,276 um,
 2 h 25 min), and its hold ECO, moved to `46fb1be` before its first round,
-found hold short at every corner on the routed database (round 0), so at
-14:40 UTC it was in its first round, whose full reroute takes about as
-long as the detailed route. **The new
+found hold short at every corner on the routed database (round 0), so it
+runs its first round: 6,462 hold buffers and 195 slew buffers, then a full
+reroute, which takes about as long as the detailed route and was in its
+second pass at 15:50 UTC. The final stage, the GDS and the sign-off run
+come after it, so run 37 has no verdict in this README. **The new
 layout has no sign-off verdict yet, so it is neither signed off nor
 released, and no figure of its layout is given here.** The layout figures
 below are those of release 1.1's layout (run 29), which release 1.2 keeps
@@ -60,7 +62,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the hold ECO's first round at 14:40 UTC; run 36 on `ffcf358` stopped in its hold ECO | none yet |
+| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the hold ECO's first round at 15:50 UTC; run 36 on `ffcf358` stopped in its hold ECO | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -178,7 +180,7 @@ Open:
 
 * The new layout has no sign-off verdict yet. Run 36 was stopped in its
   hold ECO's reroute when its sessions ended; run 37 was in its hold ECO's
-  first round at 14:40 UTC (round 0 on the routed database: hold -18.8 ps
+  first round's reroute at 15:50 UTC (round 0 on the routed database: hold -18.8 ps
   at SS, -17.0 ps at FF with 474 endpoints under 6 ps, -15.7 ps at TT),
   with the round's full reroute, the final stage, the GDS, the sign-off
   run and the own checks still to come. Its figures and hand-off views are
@@ -211,6 +213,15 @@ Known weaknesses, not sign-off items:
   detailed route in run 29), so its buffers are chosen on wiring that its
   own route then changes, and a round may need a second round or leave a
   miss that the threshold-voltage step cannot mend, as in run 27.
+* The flow's hold repair before the detailed route does not leave the
+  margin that the routed database needs, so every run so far has needed a
+  round of the hold ECO with its full reroute. On run 37's databases, read
+  with one corner a session: after the global route (its estimated
+  wiring) hold at FF was +4.1 ps with 268 endpoints under 6 ps and at SS
+  +5.7 ps; after the detailed route -17.0 ps at FF with 474 under 6 ps,
+  and -18.8 ps at SS on one scan input (round 0 and probe reports, not
+  committed). With the detailed route and the reroute at about 2.5 h each
+  on this machine, `make signoff` from a clean checkout takes about 8 h.
 * Release 1.0's hold at FF has 3.8 ps left inside the block (run 24), under
   the 6 ps that the sign-off now asks for.
 * Mutant survivors in control logic: `u_lift.tgt_tile_end` stuck at 0, whose
