@@ -231,9 +231,17 @@ Every figure to the global route repeats run 36's exactly.
        session: 6,114 endpoints below 14 ps of hold at FF, 6,462 hold
        buffers, 56 scan port buffers, 195 slew buffers, 12,998 touched nets,
        then the wires of all 143,636 signal nets destroyed with the guides
-       kept. Its reroute from 14:47 UTC left 49,148 violations after the
-       first pass (45 min, as run 36's) and was in its second pass at 15:50
-       UTC
+       kept. Its reroute, 14:49 to 17:31 UTC (2 h 42 min, peak 47.8 GB),
+       left 49,148 violations after the first pass (as run 36's), 6,781
+       after the second, 5,135 after the third, then 0; 823,826 um of wire
+   * - hold ECO, round 1, check
+     - 17:35 to 17:47 UTC: hold, slew and load met at every corner, setup
+       at SS -39.9 ps (reported), so the threshold-voltage step ran
+   * - threshold-voltage step and its check
+     - 17:48 to 17:57 UTC: 15 cells to SLVT, no wire changed, setup at SS
+       +16.5 ps; every margin kept (table below)
+   * - final stage
+     - from 17:57 UTC
 
 The run was started at ``5c3e1e8``, whose hold ECO always runs one round
 with a full reroute, which takes as long as the detailed route. The ECO of
@@ -281,3 +289,38 @@ parasitics, not committed). The port row was seen to fail on a bad bound:
 the fast-corner check on the same database with
 ``MCTF_ECO_CHECK_PORT_SPREAD=10`` reported ``port 22.5ps 10.0ps 97
 SHORT``.
+
+.. list-table:: After round 1 and the threshold-voltage step (``5_eco_check1_*.rpt``, ``5_eco_check1v_*.rpt``)
+   :header-rows: 1
+
+   * - corner
+     - hold (margin 6 ps)
+     - setup (margin 15 ps), after round 1 / after the step
+     - port spread (45 ps, reported only)
+     - slew, least room
+     - load, least room
+   * - SS
+     - +18.5 ps
+     - -39.9 ps / +16.5 ps
+     - 45.4 ps, 2 registers beyond 45 ps
+     - 10.9%
+     - 15.6%
+   * - FF
+     - +6.4 ps
+     - +206.8 ps
+     - 24.4 ps
+     - 11.9%
+     - 11.5%
+   * - TT
+     - +13.8 ps
+     - +140.1 ps
+     - 32.7 ps
+     - 14.6%
+     - 14.0%
+
+Round 1's sizing had left +16.0 ps of setup at SS on the wiring before it;
+its full reroute took that to -39.9 ps, and the threshold-voltage step
+brought it back to +16.5 ps without a wire (156,634 nets kept their
+wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage started at
+17:57 UTC; the GDS and the sign-off run were still to come when this
+record was written, so run 37 has no verdict here.

@@ -22,9 +22,11 @@ found hold short at every corner on the routed database (round 0), so it
 ran its first round: 6,462 hold buffers and 195 slew buffers, then a full
 reroute (2 h 42 min, 0 violations, 823,826 um). After it, hold met its
 6 ps margin at every corner (+18.5 ps at SS, +6.4 ps at FF, +13.8 ps at
-TT), but setup at SS fell from +16.0 ps to -39.9 ps, and at 17:48 UTC the
-threshold-voltage step was running to mend it. The final stage, the GDS
-and the sign-off run come after it, so run 37 has no verdict in this
+TT), but setup at SS fell from +16.0 ps to -39.9 ps; the
+threshold-voltage step then swapped 15 cells to SLVT without a wire and
+left setup at SS at +16.5 ps, with every margin of the ECO's check kept.
+The final stage started at 17:57 UTC. The GDS and the sign-off run come
+after it, so run 37 has no verdict in this
 README. **The new
 layout has no sign-off verdict yet, so it is neither signed off nor
 released, and no sign-off figure of its layout is given here.** The layout figures
@@ -65,7 +67,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the hold ECO's threshold-voltage step at 17:48 UTC, setup at SS -39.9 ps after round 1; run 36 on `ffcf358` stopped in its hold ECO | none yet |
+| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the final stage at 17:57 UTC after a hold ECO that kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); run 36 on `ffcf358` stopped in its hold ECO | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -182,11 +184,10 @@ Closed:
 Open:
 
 * The new layout has no sign-off verdict yet. Run 36 was stopped in its
-  hold ECO's reroute when its sessions ended. Run 37's first ECO round
-  left hold met at every corner but setup at SS at -39.9 ps after its full
-  reroute, and at 17:48 UTC its threshold-voltage step was running (round
-  0 on the routed database: hold -18.8 ps at SS, -17.0 ps at FF with 474
-  endpoints under 6 ps, -15.7 ps at TT), with the final stage, the GDS,
+  hold ECO's reroute when its sessions ended. Run 37's hold ECO kept
+  every margin of its check after one round and the threshold-voltage step
+  (setup at SS +16.5 ps, hold +18.5 / +6.4 / +13.8 ps at SS / FF / TT), and
+  its final stage started at 17:57 UTC, with the GDS,
   the sign-off run and the own checks still to come. Its figures and hand-off views are
   not in this README, and the integration notes still give the figures of
   release 1.1's layout (run 29). The check of `make reset-paths` on a bad
