@@ -324,3 +324,12 @@ brought it back to +16.5 ps without a wire (156,634 nets kept their
 wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage started at
 17:57 UTC; the GDS and the sign-off run were still to come when this
 record was written, so run 37 has no verdict here.
+
+``make reset-paths`` on run 37's final database (``6_final.odb`` and its
+SPEF, written at 17:54 and 17:56 UTC). Its script first stopped with a
+segmentation fault when it read a path's slack: the ``report_checks`` that
+came between ``find_timing_paths`` and the read had freed the paths. The
+report now comes first. Then, with ``RESET_BOUND_PS=1`` (a bound too short
+to meet) it fails as it should, ``longest 93.2 ps, bound 1 ps ... FAIL``,
+exit 2; with the default bound of 1,000 ps it passes, ``longest 93.2 ps,
+bound 1000 ps``, ``reset_paths: PASS``.

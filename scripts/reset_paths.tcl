@@ -15,13 +15,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_max_delay $bound -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
 
+# The report comes first: a later report_checks frees the path ends that
+# find_timing_paths returned, and reading their slack then stopped the
+# session with a segmentation fault (run 37's final database).
+report_checks -from [get_ports cfg_rst_n] -to [get_ports reg_ack] -path_delay max -fields {slew cap} -digits 1
 set paths [find_timing_paths -from [get_ports cfg_rst_n] -to [get_ports reg_ack] -path_delay max \
   -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint]
 if {[llength $paths] == 0} {
   puts "reset_paths: no path from cfg_rst_n to reg_ack"
   exit 1
 }
-report_checks -from [get_ports cfg_rst_n] -to [get_ports reg_ack] -path_delay max -fields {slew cap} -digits 1
 
 set worst ""
 foreach path $paths {
