@@ -235,13 +235,13 @@ Every figure to the global route repeats run 36's exactly.
        left 49,148 violations after the first pass (as run 36's), 6,781
        after the second, 5,135 after the third, then 0; 823,826 um of wire
    * - hold ECO, round 1, check
-     - 17:35 to 17:47 UTC: hold, slew and load met at every corner, setup
+     - 17:33 to 17:42 UTC: hold, slew and load met at every corner, setup
        at SS -39.9 ps (reported), so the threshold-voltage step ran
    * - threshold-voltage step and its check
-     - 17:48 to 17:57 UTC: 15 cells to SLVT, no wire changed, setup at SS
+     - 17:42 to 17:54 UTC: 15 cells to SLVT, no wire changed, setup at SS
        +16.5 ps; every margin kept (table below)
    * - final stage
-     - from 17:57 UTC
+     - 17:54 to 18:04 UTC; then the GDS merge
 
 The run was started at ``5c3e1e8``, whose hold ECO always runs one round
 with a full reroute, which takes as long as the detailed route. The ECO of
@@ -321,8 +321,8 @@ SHORT``.
 Round 1's sizing had left +16.0 ps of setup at SS on the wiring before it;
 its full reroute took that to -39.9 ps, and the threshold-voltage step
 brought it back to +16.5 ps without a wire (156,634 nets kept their
-wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage started at
-17:57 UTC; the GDS and the sign-off run were still to come when this
+wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage ran from
+17:54 to 18:04 UTC; the GDS and the sign-off run were still to come when this
 record was written, so run 37 has no verdict here.
 
 ``make reset-paths`` on run 37's final database (``6_final.odb`` and its

@@ -25,8 +25,8 @@ reroute (2 h 42 min, 0 violations, 823,826 um). After it, hold met its
 TT), but setup at SS fell from +16.0 ps to -39.9 ps; the
 threshold-voltage step then swapped 15 cells to SLVT without a wire and
 left setup at SS at +16.5 ps, with every margin of the ECO's check kept.
-The final stage started at 17:57 UTC. The GDS and the sign-off run come
-after it, so run 37 has no verdict in this
+The final stage ran from 17:54 to 18:04 UTC, and the GDS merge started
+then. The GDS and the sign-off run come after it, so run 37 has no verdict in this
 README. **The new
 layout has no sign-off verdict yet, so it is neither signed off nor
 released, and no sign-off figure of its layout is given here.** The layout figures
@@ -67,7 +67,7 @@ CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the final stage at 17:57 UTC after a hold ECO that kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); run 36 on `ffcf358` stopped in its hold ECO | none yet |
+| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the GDS merge at 18:04 UTC after a hold ECO that kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); run 36 on `ffcf358` stopped in its hold ECO | none yet |
 
 Each release rebuilds from its commit with `make signoff` on a clean
 checkout. Release 1.0's `make signoff` ends with an error from its
@@ -187,7 +187,7 @@ Open:
   hold ECO's reroute when its sessions ended. Run 37's hold ECO kept
   every margin of its check after one round and the threshold-voltage step
   (setup at SS +16.5 ps, hold +18.5 / +6.4 / +13.8 ps at SS / FF / TT), and
-  its final stage started at 17:57 UTC, with the GDS,
+  its final stage ended at 18:04 UTC, with the GDS,
   the sign-off run and the own checks still to come. Its figures and hand-off views are
   not in this README, and the integration notes still give the figures of
   release 1.1's layout (run 29). `make reset-paths` ran on run 37's final
