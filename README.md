@@ -26,8 +26,8 @@ TT), but setup at SS fell from +16.0 ps to -39.9 ps; the
 threshold-voltage step then swapped 15 cells to SLVT without a wire and
 left setup at SS at +16.5 ps, with every margin of the ECO's check kept.
 The final stage ran from 17:54 to 18:04 UTC, and the GDS merge started
-then. The GDS and the sign-off run come after it, so run 37 has no verdict in this
-README. **The new
+then. The sign-off run comes after the GDS, so run 37 has no verdict in
+this README. **The new
 layout has no sign-off verdict yet, so it is neither signed off nor
 released, and no sign-off figure of its layout is given here.** The layout figures
 below are those of release 1.1's layout (run 29), which release 1.2 keeps
