@@ -23,23 +23,41 @@ mctf,bench_offsets_64_late_cycles,0
 mctf,bench_offsets_64_predict_tile_cycles,42.67
 mctf,bench_offsets_7_late_cycles,0
 mctf,bench_offsets_7_predict_tile_cycles,42.69
+mctf,bench_offsets_jump_10_late_cycles,-1
+mctf,bench_offsets_jump_10_predict_tile_cycles,42.66
+mctf,bench_offsets_jump_120_late_cycles,-1
+mctf,bench_offsets_jump_120_predict_tile_cycles,42.67
+mctf,bench_offsets_jump_13_late_cycles,0
+mctf,bench_offsets_jump_13_predict_tile_cycles,42.67
+mctf,bench_offsets_jump_240_late_cycles,-1
+mctf,bench_offsets_jump_240_predict_tile_cycles,42.67
+mctf,bench_offsets_jump_2_late_cycles,4
+mctf,bench_offsets_jump_2_predict_tile_cycles,43.6
+mctf,bench_offsets_jump_4_late_cycles,-1
+mctf,bench_offsets_jump_4_predict_tile_cycles,42.64
+mctf,bench_offsets_jump_5_late_cycles,-1
+mctf,bench_offsets_jump_5_predict_tile_cycles,42.64
+mctf,bench_offsets_jump_64_late_cycles,0
+mctf,bench_offsets_jump_64_predict_tile_cycles,42.67
+mctf,bench_offsets_jump_7_late_cycles,-1
+mctf,bench_offsets_jump_7_predict_tile_cycles,42.65
 mctf,bench_offsets_late_cycles,0
 mctf,bench_offsets_predict_tile_cycles,42.67
 mctf,bench_predict_tile_cycles,42.67
 mctf,bench_update_tile_cycles,50.5
-mctf,cell_area_um2,21411
+mctf,cell_area_um2,21561.5
 mctf,core_area_um2,52127.1
 mctf,die_area_um2,54147.5
-mctf,excepted_endpoints,227
+mctf,excepted_endpoints,231
 mctf,exceptions,17
-mctf,hold_slack_ns,0.007717
+mctf,hold_slack_ns,0.006432
 mctf,max_delays_ns,1
 mctf,period_ns,1
-mctf,power_mw,125.17
-mctf,setup_slack_ns,0.016842
-mctf,synth_cells,143006
-mctf,timed_endpoints,86006
-mctf,wire_length_um,805128
+mctf,power_mw,124.903
+mctf,setup_slack_ns,0.0165
+mctf,synth_cells,142980
+mctf,timed_endpoints,85988
+mctf,wire_length_um,823827
 mctf_eco1,bench_cycles,30496
 mctf_eco1,bench_fields_longest_tile_cycles,65
 mctf_eco1,bench_fields_update_tile_cycles,51.51
