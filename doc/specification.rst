@@ -738,7 +738,7 @@ The statement of work estimates about 50,000 cells, and the plan expected
 about 40,000 at six lanes. The first synthesis gave about three and a half
 times that (run 01), and the window stream change of run 22 added about
 8,000 more (the edge replication and the footprint clamp in the engines). The
-table below, from run 29's final netlist (``make unit-sizes``), shows where
+table below, from run 37's final netlist (``make unit-sizes``), shows where
 the cells are. The difference is in the buffering of the data flow rather than
 in the arithmetic. The two operand engines hold more than half of all cells:
 each has about 5,800 flops in its per-bank read and returned-word queues, its
@@ -747,11 +747,11 @@ and each flop with a load enable also costs a mux. The mapper keeps the 15
 candidates of each side in flops and sorts them, about 3,500 flops. The
 lifting path proper is small, about 500 cells a lane, and the lifting side's
 gearboxes and target and operand queues take the rest of ``u_lift``. The flow
-adds about 27,000 cells of clock tree, port, hold and repair buffers (run 29,
-release 1.1), of which 16,719 are hold buffers (10,804 in run 24, release
-1.0, whose ECO aimed hold at 6 ps rather than 14 ps).
+adds about 27,000 cells of clock tree, port, hold and repair buffers (run 37),
+of which 16,570 are hold buffers (10,804 in run 24, release 1.0, whose ECO
+aimed hold at 6 ps rather than 14 ps).
 
-.. Table written by scripts/unit_sizes.py (make unit-sizes) from run 29's 6_final.v and 6_final.def.
+.. Table written by scripts/unit_sizes.py (make unit-sizes) from run 37's 6_final.v and 6_final.def.
 
 .. list-table::
    :header-rows: 1
@@ -763,100 +763,100 @@ release 1.1), of which 16,719 are hold buffers (10,804 in run 24, release
      - share
      - SRAMs (um2)
    * - window loader A (u_loader_a)
-     - 4,545
+     - 4,520
      - 702
-     - 621.6
+     - 621.7
      - 2.9%
      - 
    * - window loader B (u_loader_b)
-     - 4,739
+     - 4,561
      - 702
-     - 630.8
+     - 622.4
      - 2.9%
      - 
    * - operand engine A (u_engine_a)
-     - 39,433
-     - 5,775
-     - 5,379.9
-     - 25.1%
+     - 38,815
+     - 5,771
+     - 5,393.6
+     - 25.0%
      - 2 (2,809.0)
    * - operand engine B (u_engine_b)
-     - 39,479
-     - 5,775
-     - 5,375.2
-     - 25.1%
+     - 39,402
+     - 5,773
+     - 5,447.7
+     - 25.3%
      - 2 (2,809.0)
    * - mapper (u_mapper)
-     - 18,801
+     - 18,820
      - 3,472
-     - 2,798.0
-     - 13.1%
+     - 2,802.6
+     - 13.0%
      - 3 (790.0)
    * - lifting side, outside the lanes (u_lift)
-     - 14,592
+     - 14,982
      - 2,932
-     - 2,206.6
-     - 10.3%
+     - 2,241.4
+     - 10.4%
      - 
    * - lifting lane 0 (u_lift.g_lane[0])
-     - 472
+     - 476
      - 64
-     - 67.0
+     - 67.5
      - 0.3%
      - 
    * - lifting lane 1 (u_lift.g_lane[1])
-     - 448
+     - 451
      - 64
-     - 63.6
+     - 64.7
      - 0.3%
      - 
    * - lifting lane 2 (u_lift.g_lane[2])
-     - 471
+     - 472
      - 64
-     - 65.8
+     - 67.1
      - 0.3%
      - 
    * - lifting lane 3 (u_lift.g_lane[3])
-     - 493
+     - 520
      - 64
-     - 68.0
+     - 72.8
      - 0.3%
      - 
    * - lifting lane 4 (u_lift.g_lane[4])
-     - 484
+     - 463
      - 64
-     - 67.2
+     - 64.8
      - 0.3%
      - 
    * - lifting lane 5 (u_lift.g_lane[5])
-     - 490
+     - 518
      - 64
-     - 68.8
+     - 70.8
      - 0.3%
      - 
    * - sequencer (u_sequencer)
-     - 4,234
+     - 4,304
      - 1,010
-     - 677.6
+     - 684.1
      - 3.2%
      - 
    * - register file (u_regfile)
-     - 59
+     - 52
      - 23
-     - 11.4
-     - 0.1%
+     - 10.1
+     - 0.0%
      - 
    * - register bridge (u_bridge)
-     - 437
+     - 461
      - 108
-     - 69.3
+     - 71.6
      - 0.3%
      - 
    * - pass contexts (u_context_*)
-     - 754
+     - 1,010
      - 71
-     - 95.8
-     - 0.4%
+     - 124.8
+     - 0.6%
      - 
    * - clock gates and their copies (u_gate_*)
      - 200
@@ -865,60 +865,60 @@ release 1.1), of which 16,719 are hold buffers (10,804 in run 24, release
      - 0.2%
      - 
    * - reset synchronizers (u_core_reset, u_cfg_reset)
-     - 15
-     - 4
-     - 2.1
+     - 25
+     - 6
+     - 3.4
      - 0.0%
      - 
    * - logic between units
-     - 123
+     - 105
      - 0
-     - 11.3
-     - 0.1%
+     - 9.4
+     - 0.0%
      - 
    * - clock tree, balance and SRAM clock buffers
-     - 4,108
+     - 4,119
      - 0
-     - 1,121.4
+     - 1,131.0
      - 5.2%
      - 
    * - port buffers
-     - 778
+     - 777
      - 0
-     - 56.7
+     - 56.6
      - 0.3%
      - 
    * - hold buffers
-     - 16,719
+     - 16,570
      - 0
-     - 1,218.8
-     - 5.7%
+     - 1,208.0
+     - 5.6%
      - 
    * - timing and slew repair cells
-     - 5,228
+     - 5,198
      - 0
-     - 681.2
-     - 3.2%
+     - 672.6
+     - 3.1%
      - 
    * - tie-cell copies
-     - 5
+     - 9
      - 0
-     - 0.2
+     - 0.4
      - 0.0%
      - 
    * - total
-     - 157,107
-     - 20,958
-     - 21,411.0
+     - 156,830
+     - 20,954
+     - 21,561.5
      - 100.0%
      - 7 (6,407.9)
 
-The table leaves out the physical-only cells: 100,467 decap cells
-(19,722.8 um2), 94,698 fill cells (1,957.3 um2) and 6,772 tap cells
+The table leaves out the physical-only cells: 99,714 decap cells
+(19,568.3 um2), 94,603 fill cells (1,961.2 um2) and 6,772 tap cells
 (197.5 um2). Synthesis cells carry no unit in their names, so the script
-gives each the unit that most of its inputs come from (106,219 cells), or the
-one it feeds when its inputs are tied between units (2,756). This is a
-heuristic, not the RTL hierarchy.
+gives each the unit that most of its inputs come from (106,240 cells), or the
+one it feeds when its inputs are tied between units (2,645); 105 lie between
+units. This is a heuristic, not the RTL hierarchy.
 
 Placement
 ~~~~~~~~~

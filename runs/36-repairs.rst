@@ -240,8 +240,12 @@ Every figure to the global route repeats run 36's exactly.
    * - threshold-voltage step and its check
      - 17:42 to 17:54 UTC: 15 cells to SLVT, no wire changed, setup at SS
        +16.5 ps; every margin kept (table below)
-   * - final stage
-     - 17:54 to 18:04 UTC; then the GDS merge
+   * - final stage and GDS merge
+     - 17:54 to 18:04 UTC
+   * - sign-off run, hand-off views and own checks
+     - started at 18:04 UTC and stopped when the session ended; run again
+       from 19:14 to 20:46 UTC in a new session on the same build folder
+       (below)
 
 The run was started at ``5c3e1e8``, whose hold ECO always runs one round
 with a full reroute, which takes as long as the detailed route. The ECO of
@@ -321,9 +325,8 @@ SHORT``.
 Round 1's sizing had left +16.0 ps of setup at SS on the wiring before it;
 its full reroute took that to -39.9 ps, and the threshold-voltage step
 brought it back to +16.5 ps without a wire (156,634 nets kept their
-wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage ran from
-17:54 to 18:04 UTC; the GDS and the sign-off run were still to come when this
-record was written, so run 37 has no verdict here.
+wires). ``5_eco.odb`` is ``5_eco_1v.odb``. The final stage and the GDS
+merge ran from 17:54 to 18:04 UTC.
 
 ``make reset-paths`` on run 37's final database (``6_final.odb`` and its
 SPEF, written at 17:54 and 17:56 UTC). Its script first stopped with a
@@ -333,3 +336,95 @@ report now comes first. Then, with ``RESET_BOUND_PS=1`` (a bound too short
 to meet) it fails as it should, ``longest 93.2 ps, bound 1 ps ... FAIL``,
 exit 2; with the default bound of 1,000 ps it passes, ``longest 93.2 ps,
 bound 1000 ps``, ``reset_paths: PASS``.
+
+Sign-off of run 37
+------------------
+
+The sign-off run that began at 18:04 UTC was stopped when its session
+ended. Its build folder survived, and a new session ran the same command,
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``, from 19:14 UTC on a
+fresh clone of ``e631168`` with ``build`` linked to that folder. Between
+``46fb1be`` and ``e631168`` only documents, records and the own check's
+script ``scripts/reset_paths.tcl`` changed. The checkout's files were dated
+before the build's, so that the flow's own stages, which go by file dates,
+found nothing to do. The hold ECO, the final stage and the GDS merge found
+the content of their inputs unchanged (keys ``bfa9c14bd2c9``,
+``1aeead735a55`` and ``e39a3793fad0``) and did not run again. The sign-off
+run, the hand-off views and the own checks ran from 19:14 to 20:46 UTC; the
+routing check ended last, after 92 min.
+
+``SIGNOFF PASS mctf: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. The output of ``make signoff`` has no error line
+from make and no failure line from its recipe: the ECO wrote no
+``5_eco.failed``, and every own check passed. ``--record`` wrote 59 figures
+to ``runs/signoff.csv``, which is committed from this run (``6e3fbc0``).
+
+.. list-table:: Slack of run 37 (``func``; ``shift`` has the same hold)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - setup in ``shift``
+   * - SS
+     - +16.5 ps
+     - +18.5 ps
+     - +828.4 ps
+   * - TT
+     - +140.1 ps
+     - +13.8 ps
+     - +881.5 ps
+   * - FF
+     - +206.9 ps
+     - +6.4 ps
+     - +910.5 ps
+
+* The worst setup path at SS runs in ``u_engine_b.u_rotator``
+  (``gather_update[0]`` to ``row_samples[62]``). The worst hold path at FF
+  is a scan input, ``u_loader_b.u_odd_queue.entry[1][2]`` to the scan input
+  of ``entry[1][31]``. At SS it is the scan input of
+  ``u_lift.u_gearbox_in.entry[13][1]``, from
+  ``u_sequencer.u_window_intake.out_data[177]``.
+* goals: 26 of 26, with ``hold_slack_ns`` 0.006432 (at least 0.006) and
+  ``setup_slack_ns`` 0.0165 (at least 0.01). Every ``offsets`` goal is met,
+  among them the 13 by 4 pass and the jump passes at 13 by 4, 64, 120 and
+  240 tiles wide (42.67 cycles a tile, no late cycle).
+* clocks: port skew of ``clk`` 42.0 ps at SS, 29.9 ps at TT, 22.9 ps at FF
+  (limit 50 ps, 1,510 port registers, mean 467.6 ps at SS); clock slew at
+  the registers 52.2 ps at TT (limit 60).
+* electrical: no pin over its limit. Worst slew 0.285 ns at SS (limit
+  0.32), worst load 20.39 fF at FF (limit 23.04).
+* ir: 1.20% on ``VDD`` (8.39 mV), 1.24% on ``VSS`` (8.68 mV), both at the
+  vector SRAM under the north edge.
+* routing: 0 violations, 0 shorts, 0 of 156,846 signal nets open. lvs: 0 of
+  156,848 nets open, every one of the 1,051 ports labelled on its pin.
+* drc: passed on the 112 windows of 560 that the deck drew. 38,566 markers
+  in 15 rules that stock blocks also break were not judged.
+* size: 129,950 cells with buffers and ties aside (at most 150,000); 142,980
+  synthesised cells in the record. Routed: 21,561.5 um2 of standard cells
+  and 6,407.9 um2 of SRAMs, 53.66% of the core's 52,127.1 um2, with
+  823,827 um of wire.
+* Also passed: bench 16 of 16 with the same cycle figures as the mended
+  RTL's ``make verify``, coverage (99.52% of lines, 99.32% of branches), and
+  mutants (100%, and 90% of control). The two control survivors are those
+  that the README lists. Also passed: equivalence with the synthesised
+  netlist, the RTL proof (32 of 64,266 compare points on 20,000 random
+  cycles), gate-level simulation 24 of 24, power (124.9 mW, ``workload``
+  at TT), grid, macros, crossings, exceptions, constrained and sdc.
+
+Own checks on the final database, from the same ``make signoff``:
+
+* floorplan: 0 failures, starting utilization 49.49%, 64 scan chains
+  traced with 20,948 flops.
+* gated flops 98.98% (20,740 of 20,954); SLVT 0.41% (636 of 156,830
+  cells).
+* scan flush: 64 of 64 chains, lengths 54 to 332.
+* four-state run: passed, with 569 samples after release and 6 register
+  reads.
+* ``reset-paths``: 93.2 ps from ``cfg_rst_n`` to ``reg_ack`` at SS, bound
+  1,000 ps.
+* power ratios: 5.17% (idle) and 61.68% (Haar) of 80.54 mW of standard
+  cells at full load.
+* clock report: ``clk`` 450.0 to 541.5 ps (mean 503.6, skew 91.5) slow and
+  285.2 to 340.7 ps (mean 313.7, skew 55.6) fast; ``cfg_clk`` 77.0 to 79.9
+  ps slow and 46.8 to 50.3 ps fast.

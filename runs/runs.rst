@@ -347,13 +347,13 @@ tree; area is the standard-cell area over the core.
      - 142,987 cells synthesised
    * - 37
      - ``5c3e1e8``, from a clean checkout (the RTL, constraints and flow of ``ffcf358``), its hold ECO from ``46fb1be``
-     - figures to the global route as run 36's; detailed route 11:42 to 14:16 UTC with 0 violations (737,276 um); hold ECO round 0 on the routed database: hold short at every corner; round 1 (6,462 hold buffers, full reroute 14:49 to 17:31 UTC, 0 violations, 823,826 um) and the threshold-voltage step kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); final stage 17:54 to 18:04 UTC, no verdict yet
-     - -19.0 (routed, before the ECO)
-     - not timed
-     - -17.0 (routed, FF, before the ECO)
+     - figures to the global route as run 36's; detailed route 11:42 to 14:16 UTC with 0 violations (737,276 um); hold ECO round 0 on the routed database: hold short at every corner; round 1 (6,462 hold buffers, full reroute 14:49 to 17:31 UTC, 0 violations, 823,826 um) and the threshold-voltage step kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); final stage and GDS 17:54 to 18:04 UTC; whole sign-off run, views and own checks 19:14 to 20:46 UTC on the same build folder (``e631168``, no stage ran again): ``SIGNOFF PASS``, 28 passed, goals 26 of 26; every own check passed
+     - +16.5 (SS, sign-off)
      - 0
-     - 0 after the detailed route
-     - 142,987 cells synthesised
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 156,830 cells, 21,561.5 um2; ``SIGNOFF PASS``, 28 passed
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
