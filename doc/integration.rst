@@ -8,29 +8,30 @@ vectors from the frame-store DMA and gives its results to the coding pipe. Its
 function, ports and registers are given in *Interface of the temporal
 prefilter*, and its design in *Specification of the temporal prefilter*.
 
-Every figure below names the run that measured it. Run 29 is the run of
-release 1.1: ``make signoff`` from a clean checkout of the release commit,
-whose final database the hand-off views come from (see the README for its
-verdict and ``runs/release-1.1.rst`` for the release). Figures of an earlier
-run are named as such where run 29 has none of its own. Release 1.0 (run 24,
-``runs/release-1.0.rst``) has the same RTL, constraints, outline, pins and
-grid; its ECO left +3.8 ps of hold at FF, where release 1.1 leaves +7.7 ps.
+Every figure below names the run that measured it. Run 37 is the run of
+release 1.3: ``make signoff`` from a clean checkout with the release's RTL,
+constraints and flow, whose final database the hand-off views come from (see
+the README for its verdict, ``runs/36-repairs.rst`` for the run and
+``runs/release-1.3.rst`` for the release). Figures of an earlier run are
+named as such where run 37 has none of its own.
 
 Layouts
 -------
 
-Release 1.2 is release 1.1's layout with one functional ECO, the read-only
-``REVISION`` register at 0x18 (*Interface of the temporal prefilter*,
-section Registers), whose ``layout`` field reads 1 there. It is not signed
-off (run 33, see the README), and its RTL has three faults that the current
-RTL mends: one-tile-wide predict passes, reset pulses that hold no clock
-edge, and the tile time where footprints jump between three-word offsets
-(``runs/36-repairs.rst``). The current RTL carries ``REVISION`` itself,
-with ``layout`` at 2, and is laid out anew by run 37 (run 36 was stopped
-before its verdict). Until that run has ended, the figures in the sections below are release 1.1's (run 29). The
-new layout comes from the same flow scripts, which set the outline, the
-pins and the grid, but its cells, wiring and timing views differ, and the
-top must take the views of the layout that it integrates.
+Release 1.3 is a new layout of the current RTL, signed off by run 37. Its
+RTL mends three faults of release 1.2's: one-tile-wide predict passes,
+reset pulses that hold no clock edge, and the tile time where footprints
+jump between three-word offsets (``runs/36-repairs.rst``). It carries the
+read-only ``REVISION`` register at 0x18 (*Interface of the temporal
+prefilter*, section Registers) in the RTL itself, with ``layout`` at 2.
+Release 1.2 is release 1.1's layout with ``REVISION`` added by a
+functional ECO, with ``layout`` at 1 there; it is not signed off (run 33),
+and it has the three faults. Releases 1.0 and 1.1 have no ``REVISION``.
+
+Every release comes from the same flow scripts, which set the outline, the
+pin counts on each edge and the grid. Each layout has its own pin positions
+along the edges, cells, wiring and timing views, so the top must take the
+views of the layout that it integrates.
 
 The four layout bits come from tie-cell pairs
 (``u_regfile.gen_layout[N].u_bit.u_high`` and ``u_low``), so a later
@@ -47,7 +48,7 @@ left corner.
 
 Data flows from west to east, from the frame-store DMA to the coding pipe.
 Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
-(every second track), as the LEF of run 29 places them.
+(every second track), as the LEF of run 37 places them.
 
 .. list-table::
    :header-rows: 1
@@ -56,18 +57,18 @@ Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
      - ports
      - pins
      - layer
-     - span along the edge (run 29)
+     - span along the edge (run 37)
    * - west
      - window stream (``win_valid``, ``win_data[511:0]``, ``win_ready``) and
        target stream (``tgt_valid``, ``tgt_data[127:0]``, ``tgt_ready``)
      - 644
      - M4
-     - y = 101.7 to 274.6 um
+     - y = 97.4 to 274.6 um
    * - east
      - result stream (``res_valid``, ``res_data[127:0]``, ``res_ready``)
      - 130
      - M4
-     - y = 180.7 to 221.8 um
+     - y = 166.3 to 227.3 um
    * - north
      - vector stream (``vec_valid``, ``vec_data[63:0]``, ``vec_ready``) and
        register port (``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
@@ -75,7 +76,7 @@ Signal pins are 0.024 by 0.084 um shapes on the edge, mostly at 0.096 um
        ``reg_rdata[31:0]``)
      - 143
      - M5
-     - x = 95.1 to 195.8 um
+     - x = 99.3 to 195.8 um
    * - south
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[63:0]``,
        ``scan_out[63:0]``
@@ -97,7 +98,7 @@ The block's grid has M1 and M2 rails along the cell rows, M5 straps and
 horizontal M6 straps. The M6 straps are laid directly under the places where
 the top's M8 straps must run, and short minimum-width M7 stubs join each M6
 strap to the M8 strap above. The stubs are the block's ``VDD`` and ``VSS``
-pins, 2,450 for each net in run 29 (98 stub columns on 25 straps).
+pins, 2,450 for each net in run 37 (98 stub columns on 25 straps).
 
 The top must run horizontal M8 straps of both nets over the whole width of the
 block at the positions below, and connect them to every stub with a V7 via.
@@ -135,7 +136,7 @@ Every third M7 track over the whole outline belongs to the top's pipe-to-pipe
 buses. The block puts no wire, via or stub on those tracks, and the LEF leaves
 them open while it blocks the rest of M7. M7 tracks lie on a 0.064 um pitch
 from x = 0.016 um, so the reserved tracks are at x = 0.016 + 0.192 n um,
-n = 0 to 1023 (1,024 tracks, all open in the LEF of run 29). The top must place
+n = 0 to 1023 (1,024 tracks, all open in the LEF of run 37). The top must place
 the block so that its bus tracks fall on those positions, which puts the
 block's x position on a 0.192 um grid. Only a minimum-width (0.032 um) wire fits
 on the two free tracks between reserved ones, which is why the block has no M7
@@ -155,16 +156,16 @@ their stated power.
    :header-rows: 1
 
    * - rail
-     - block's drop (run 29)
-     - left for the top (run 29)
-     - worst point in the block (run 29)
+     - block's drop (run 37)
+     - left for the top (run 37)
+     - worst point in the block (run 37)
    * - ``VDD``
-     - 1.19% (8.35 mV)
-     - 1.81% (12.65 mV)
+     - 1.20% (8.39 mV)
+     - 1.80% (12.61 mV)
      - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.6)
    * - ``VSS``
-     - 1.23% (8.62 mV)
-     - 1.77% (12.38 mV)
+     - 1.24% (8.68 mV)
+     - 1.76% (12.32 mV)
      - ``u_mapper.u_vector_store.u_vector_ram.u_macro`` at (120.4, 266.3)
 
 The grid is designed for 2%. The top's allowance follows the block's own
@@ -183,13 +184,13 @@ time. A pass and a register access in flight go on when the clocks run again.
 In scan shift both run at 100 MHz.
 
 Each clock has one tree from its port. The insertion delay below runs from the
-port to the clock pins of the registers, with extracted parasitics, in run 29.
+port to the clock pins of the registers, with extracted parasitics, in run 37.
 The columns for all registers come from the project's clock report
 (``make clock-report`` on the final database and the flow's parasitics); the
 port-register columns are the sign-off's ``clocks`` check, which extracts the
-layout itself and puts the earliest port register about 25 ps earlier at SS
-than the clock report does (394.4 against 419.7 ps for
-``u_sequencer.tile_done_q``).
+layout itself and puts the registers earlier at SS than the clock report
+does (71.0 against 77.0 ps for ``u_bridge.hold_wdata[20]`` on
+``cfg_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -200,32 +201,32 @@ than the clock report does (394.4 against 419.7 ps for
      - port registers, mean
      - port-register skew
    * - ``clk``, SS
-     - 419.5 to 540.1 ps (476.4 ps)
-     - 120.5 ps
-     - 441.9 ps (1,511 registers)
-     - 47.5 ps (limit 50 ps)
+     - 450.0 to 541.5 ps (503.6 ps)
+     - 91.5 ps
+     - 467.6 ps (1,510 registers)
+     - 42.0 ps (limit 50 ps)
    * - ``clk``, FF
-     - 266.4 to 341.3 ps (297.1 ps)
-     - 74.8 ps
-     - 276.7 ps
-     - 26.3 ps (limit 50 ps)
+     - 285.2 to 340.7 ps (313.7 ps)
+     - 55.6 ps
+     - 292.4 ps
+     - 22.9 ps (limit 50 ps)
    * - ``cfg_clk``, SS
-     - 71.1 to 74.0 ps (72.3 ps)
+     - 77.0 to 79.9 ps (78.6 ps)
      - 2.9 ps
-     - 67.0 ps (53 registers)
-     - 1.5 ps (limit 200 ps)
+     - 72.2 ps (53 registers)
+     - 1.2 ps (limit 200 ps)
    * - ``cfg_clk``, FF
-     - 42.4 to 45.7 ps (43.8 ps)
-     - 3.3 ps
-     - 40.7 ps
-     - 1.6 ps (limit 200 ps)
+     - 46.8 to 50.3 ps (48.7 ps)
+     - 3.5 ps
+     - 45.0 ps
+     - 1.7 ps (limit 200 ps)
 
 The Liberty views carry the clock port's load and its insertion delay to the
 port registers as clock-tree-path arcs (``make view-figures`` lists them). At
-SS, ``clk`` presents 2.03 fF and its arcs run from 381.0 ps (minimum, rising)
-to 551.3 ps (maximum, falling), at TT 2.13 fF and 292.5 to 412.5 ps, and at FF
-2.28 fF and 243.3 to 337.3 ps; ``cfg_clk`` presents 3.90 fF with arcs of 50.9
-to 63.7 ps at SS and 4.36 fF with 32.8 to 38.2 ps at FF (run 29). The views were written from
+SS, ``clk`` presents 2.30 fF and its arcs run from 408.9 ps (minimum, rising)
+to 546.3 ps (maximum, falling), at TT 2.40 fF and 313.7 to 408.7 ps, and at FF
+2.55 fF and 260.7 to 337.3 ps; ``cfg_clk`` presents 4.01 fF with arcs of 55.1
+to 68.7 ps at SS and 4.47 fF with 36.2 to 43.0 ps at FF (run 37). The views were written from
 the final constraints with propagated clocks and without
 ``set_driving_cell``, so they take the clock at the port as an ideal edge, and
 their setup and hold values at the data ports are single numbers that do not
@@ -301,16 +302,16 @@ is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
 
 The top's own paths to and from these ports must close in the rest of the
 cycle at SS (0.63 V, 100 C), with hold checked at FF as well. Inside the
-block, run 29 (release 1.1) leaves +16.8 ps of setup at SS and +7.7 ps of
-hold at FF (+19.0 ps at SS, +16.0 ps at TT, the same in ``func`` and
+block, run 37 (release 1.3) leaves +16.5 ps of setup at SS and +6.4 ps of
+hold at FF (+18.5 ps at SS, +13.8 ps at TT, the same in ``func`` and
 ``shift``), so a flat analysis at the top that differs from the block's own
 by more than a few picoseconds can show hold misses inside it; the top's
 hold analysis should include the block's internal paths. A flat analysis
 with the block's parasitics beside the top's has read hold inside an ASAP7
 block 4 to 6 ps worse than the block alone, so the block's sign-off asks
-for 6 ps of hold at every corner, which release 1.1 meets with 1.7 ps to
-spare at FF; release 1.0 (run 24: +13.0 ps of setup at SS, +3.8 ps of hold
-at FF) does not. ``test_mode``
+for 6 ps of hold at every corner, which release 1.3 meets with 0.4 ps to
+spare at FF (release 1.1 with 1.7 ps in run 29); release 1.0 (run 24:
++13.0 ps of setup at SS, +3.8 ps of hold at FF) does not. ``test_mode``
 and ``scan_en`` are constants in each mode's constraints and have no budget,
 so the block's timing does not cover a change of either while the clocks
 run.
@@ -334,7 +335,7 @@ Scan
 
 The block has 64 scan chains, each within one clock domain. Chains 0 to 62
 shift on ``clk`` and chain 63, the register port's flops, on ``cfg_clk``. In
-run 29, 47 chains hold 332 flops, 16 hold 331 and chain 63 holds 54 (20,954
+run 37, 41 chains hold 332 flops, 22 hold 331 and chain 63 holds 54 (20,948
 flops in all). The six
 reset synchronizer flops are not on a chain.
 
@@ -343,9 +344,9 @@ at 1, and runs both clocks at 100 MHz. ``scan_en`` opens every clock gate,
 and ``test_mode`` selects the test mode in the constraints alone. In capture
 (``test_mode`` 1, ``scan_en`` 0) the gates follow their functional enables.
 Chain ``n`` goes from ``scan_in[n]`` to ``scan_out[n]``, and a full load takes
-332 shifts (run 29). The chains are in the netlist, and no ATPG patterns or test
+332 shifts (run 37). The chains are in the netlist, and no ATPG patterns or test
 protocol file are delivered. A shift simulation through every chain of the
-final netlist passed on 64 of 64 chains (run 29).
+final netlist passed on 64 of 64 chains (run 37).
 
 Frame-store DMA
 ---------------
@@ -409,7 +410,7 @@ Latency is counted as in *Interface of the temporal prefilter* (section
 Operation), from the transfer of a target beat to the result beat that holds
 its last sample, with ``res_ready`` high. The guaranteed latency is 14 cycles,
 the specification's limit, whatever the gaps in the target, window and vector
-streams. The measured latency is 8 cycles (run 29).
+streams. The measured latency is 8 cycles (run 37).
 
 With every stream valid and ``res_ready`` high, the block's tile times are
 held to the limits below. At 24 window beats a tile, a predict pass at
@@ -426,19 +427,22 @@ back.
      - measured
    * - predict tile time, after the first tile
      - 42.67 cycles
-     - 42.67 (``workload``, run 29)
+     - 42.67 (``workload``, run 37)
    * - predict tile time at three-word window offsets (``offsets`` run)
      - 42.67 cycles
-     - 42.67 at 8, 64, 120 and 240 tiles wide, 42.68 at 16 (run 29)
+     - smooth footprints: 42.67 at 8, 64, 120 and 240 tiles wide and 13 by
+       4, 42.68 at 16 (its lane bound in whole cycles); footprints that jump
+       from tile to tile: 42.67 at 13 by 4, 64, 120 and 240 tiles wide; no
+       late cycle (run 37)
    * - update tile time, averaged over the pass
      - 64 cycles
-     - 50.50 (``workload``, run 29)
+     - 50.50 (``workload``, run 37)
    * - update tile time on the testbench's motion fields
      - 64 cycles
-     - 51.51 (run 29)
+     - 51.51 (run 37)
    * - longest single tile, tile row starts included
      - none
-     - 65 (run 29)
+     - 65 (run 37)
 
 At the worst footprint offsets, every row three words, the window banks leave
 room for 42.67 cycles a tile only on pictures 1, 3, 6, 8, 9 and 11 or more
@@ -470,26 +474,26 @@ in every run, and these are estimates.
      - clock
      - SRAMs (estimate)
    * - ``workload`` (full load)
-     - 109.75 mW (run 29)
-     - 25.33 mW (run 29)
-     - 21.03 mW (run 29)
-     - 34.39 mW (run 29)
+     - 109.54 mW (run 37)
+     - 25.37 mW (run 37)
+     - 20.64 mW (run 37)
+     - 34.54 mW (run 37)
      - 29.0 mW
    * - ``idle``
-     - 33.12 mW (run 29)
-     - 0.40 mW (run 29)
-     - 0.21 mW (run 29)
-     - 3.51 mW (run 29)
+     - 33.17 mW (run 37)
+     - 0.40 mW (run 37)
+     - 0.21 mW (run 37)
+     - 3.56 mW (run 37)
      - 29.0 mW
    * - ``haar``
-     - 78.77 mW (run 29)
-     - 16.00 mW (run 29)
-     - 10.49 mW (run 29)
-     - 23.27 mW (run 29)
+     - 78.68 mW (run 37)
+     - 16.00 mW (run 37)
+     - 10.27 mW (run 37)
+     - 23.40 mW (run 37)
      - 29.0 mW
 
-The standard-cell totals are 80.75, 4.12 and 49.77 mW (run 29), so idle and
-Haar take 5.10% and 61.63% of full load, within the specification's 15% and
+The standard-cell totals are 80.54, 4.17 and 49.68 mW (run 37), so idle and
+Haar take 5.17% and 61.68% of full load, within the specification's 15% and
 75%. Each run is taken whole, reset included, and the activity is that of a
 zero-delay simulation, so glitches are not counted. The hand-off views hold
 each run's report and the SAIF file that it came from.
@@ -543,7 +547,7 @@ The seven SRAMs (four ``fakeram_256x128`` window banks, two
 ``fakeram7_256x32`` map macros and one ``fakeram7_64x28`` vector store) are
 the ASAP7 platform's example memories. They come as a LEF abstract, one
 typical Liberty view and a behavioural model, with no layout and no transistor
-netlist, and their cells in the GDS of run 29 are empty. Several figures rest
+netlist, and their cells in the GDS of run 37 are empty. Several figures rest
 on those views.
 
 .. list-table::
@@ -565,7 +569,7 @@ on those views.
    * - DRC and LVS
      - the abstracts' pin and blockage shapes, so nothing inside an SRAM
        outline is checked
-   * - macro area (6,407.9 um2, run 29)
+   * - macro area (6,407.9 um2, run 37)
      - the abstracts' outlines
 
 Not provided

@@ -407,7 +407,8 @@ are ignored on write and read as 0.
        only); bits 7:4 ``layout``, the layout revision (2)
 
 ``REVISION`` exists from release 1.2. A read of it returns the value above
-and a write changes nothing; neither sets ``ERROR.unmapped``. Releases 1.0
+(0x11 in release 1.2, whose ``layout`` field reads 1) and a write changes
+nothing; neither sets ``ERROR.unmapped``. Releases 1.0
 and 1.1 treat 0x18 as unmapped, so software that reads a ``format`` of 0
 there knows that it talks to one of them, and both carry the same window
 stream of picture columns (format 1). Addresses from 0x1C up are unmapped

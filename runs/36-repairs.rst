@@ -428,3 +428,10 @@ Own checks on the final database, from the same ``make signoff``:
 * clock report: ``clk`` 450.0 to 541.5 ps (mean 503.6, skew 91.5) slow and
   285.2 to 340.7 ps (mean 313.7, skew 55.6) fast; ``cfg_clk`` 77.0 to 79.9
   ps slow and 46.8 to 50.3 ps fast.
+
+``make release`` on the same build, 20:47 to 22:22 UTC: ``SIGNOFF PASS
+mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with the release bars and the record check (61 of 61 figures
+against the ``runs/signoff.csv`` that this run wrote). Every figure equals
+the sign-off run's but the RTL simulation's time. Run 37's layout is
+release 1.3 (``release-1.3.rst``).

@@ -347,7 +347,7 @@ tree; area is the standard-cell area over the core.
      - 142,987 cells synthesised
    * - 37
      - ``5c3e1e8``, from a clean checkout (the RTL, constraints and flow of ``ffcf358``), its hold ECO from ``46fb1be``
-     - figures to the global route as run 36's; detailed route 11:42 to 14:16 UTC with 0 violations (737,276 um); hold ECO round 0 on the routed database: hold short at every corner; round 1 (6,462 hold buffers, full reroute 14:49 to 17:31 UTC, 0 violations, 823,826 um) and the threshold-voltage step kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); final stage and GDS 17:54 to 18:04 UTC; whole sign-off run, views and own checks 19:14 to 20:46 UTC on the same build folder (``e631168``, no stage ran again): ``SIGNOFF PASS``, 28 passed, goals 26 of 26; every own check passed
+     - figures to the global route as run 36's; detailed route 11:42 to 14:16 UTC with 0 violations (737,276 um); hold ECO round 0 on the routed database: hold short at every corner; round 1 (6,462 hold buffers, full reroute 14:49 to 17:31 UTC, 0 violations, 823,826 um) and the threshold-voltage step kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); final stage and GDS 17:54 to 18:04 UTC; whole sign-off run, views and own checks 19:14 to 20:46 UTC on the same build folder (``e631168``, no stage ran again): ``SIGNOFF PASS``, 28 passed, goals 26 of 26; every own check passed; ``make release`` 20:47 to 22:22 UTC: ``SIGNOFF PASS``, 29 passed, record 61 of 61 (release 1.3)
      - +16.5 (SS, sign-off)
      - 0
      - +6.4 (FF, sign-off)
@@ -360,4 +360,4 @@ Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
 run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 37 ``36-repairs.rst``), and ``release-1.0.rst``,
-``release-1.1.rst`` and ``release-1.2.rst`` for the releases.
+``release-1.1.rst``, ``release-1.2.rst`` and ``release-1.3.rst`` for the releases.

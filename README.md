@@ -8,30 +8,16 @@ One instance serves one encode pipe at 4Kp120 4:2:0 10-bit. It is a hard macro
 in ASAP7 at 1.0 GHz with seven SRAM macros, built with OpenROAD-flow-scripts and
 judged by the `signoff` command.
 
-The RTL at `ffcf358` mends three faults of release 1.2 and carries release
-1.2's `REVISION` register in the RTL itself, with its `layout` field at 2.
-Run 36, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean
-checkout of `ffcf358`, was stopped by the end of its sessions in the hold
-ECO's reroute, after a detailed route with no violation, and left no
-verdict. Run 37 is the same command on a clean checkout of `5c3e1e8` (the
-same RTL, constraints, flow and sign-off configuration), started at 10:31
-UTC on 2026-12-26 (`runs/36-repairs.rst`); every figure to the global route
-repeats run 36's, its detailed route ended with no violation (737,276 um,
-2 h 25 min), and its hold ECO, moved to `46fb1be` before its first round,
-found hold short at every corner on the routed database (round 0), so it
-ran its first round: 6,462 hold buffers and 195 slew buffers, then a full
-reroute (2 h 42 min, 0 violations, 823,826 um). After it, hold met its
-6 ps margin at every corner (+18.5 ps at SS, +6.4 ps at FF, +13.8 ps at
-TT), but setup at SS fell from +16.0 ps to -39.9 ps; the
-threshold-voltage step then swapped 15 cells to SLVT without a wire and
-left setup at SS at +16.5 ps, with every margin of the ECO's check kept.
-The final stage ran from 17:54 to 18:04 UTC, and the GDS merge started
-then. The sign-off run comes after the GDS, so run 37 has no verdict in
-this README. **The new
-layout has no sign-off verdict yet, so it is neither signed off nor
-released, and no sign-off figure of its layout is given here.** The layout figures
-below are those of release 1.1's layout (run 29), which release 1.2 keeps
-under its ECO; the bench figures are those of the mended RTL.
+Release 1.3 (commit `6e3fbc0`, layout revision 2) is a new layout of the
+RTL at `ffcf358`, which mends three faults of release 1.2 and carries
+release 1.2's `REVISION` register in the RTL itself, with its `layout`
+field at 2. **Release 1.3 is signed off.** Run 37, `make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout with the same
+RTL, constraints and flow, ended `SIGNOFF PASS mctf: 28 passed`, with every
+goal met (26 of 26) and every own check passed, and `make release` on its
+build ended `SIGNOFF PASS mctf: 29 passed` (`runs/36-repairs.rst`,
+`runs/release-1.3.rst`). Every figure in this README is run 37's, on the
+content of `6e3fbc0`, unless it names another run.
 
 The three faults, each mended at its cause and each with a bench test that
 fails on release 1.2's RTL and passes now:
@@ -61,22 +47,26 @@ fails on release 1.2's RTL and passes now:
 ECO 1 (`eco/`, `signoff/mctf_eco1.toml`) is no longer part of the build or
 CI. Its scripts and patches stay in the tree and run at `0da0d60`, where
 `make signoff` builds release 1.1's database and applies ECO 1 to it.
+`signoff/mctf_eco1.toml` keeps release 1.2's goals, as it runs there; the
+goals on the 13 by 4 passes are in `signoff/mctf.toml`, the one sign-off
+configuration of the build.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | `473bbc0` | 24 (`runs/24-clean-run.rst`, `runs/release-1.0.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold at FF +3.8 ps, under the 6 ps that the sign-off asks for since release 1.1 |
 | 1.1 | `276d036` | 29 (`runs/29-release-1.1.rst`, `runs/release-1.1.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed. Hold +19.0 / +16.0 / +7.7 ps at SS / TT / FF, setup +16.8 ps at SS |
 | 1.2 | `0da0d60` | 33 (`runs/33-release-1.2.rst`, `runs/release-1.2.rst`) | `SIGNOFF OPEN mctf_eco1`, 28 passed, open: the goal `nets_rerouted` (63,693 nets rerouted, at most 191); release run `SIGNOFF FAIL` on that goal. Not signed off, and has the three faults above |
-| new layout | `46fb1be` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`), in the GDS merge at 18:04 UTC after a hold ECO that kept every margin (setup at SS +16.5 ps, hold at FF +6.4 ps); run 36 on `ffcf358` stopped in its hold ECO | none yet |
+| 1.3 | `6e3fbc0` (RTL of `ffcf358`) | 37 (`runs/36-repairs.rst`, `runs/release-1.3.rst`) | `SIGNOFF PASS`, 28 passed; release run `SIGNOFF PASS`, 29 passed, record 61 of 61. Hold +18.5 / +13.8 / +6.4 ps at SS / TT / FF, setup +16.5 ps at SS |
 
 Each release rebuilds from its commit with `make signoff` on a clean
-checkout. Release 1.0's `make signoff` ends with an error from its
+checkout. Run 37 was built from commits whose build inputs equal those of
+`6e3fbc0` (`runs/release-1.3.rst`). Release 1.0's `make signoff` ends with an error from its
 unit-size report (mended in `319345f`) after the sign-off itself has
 passed.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 29 (release 1.1), cells coloured by unit: engine A red,
+Routed layout of run 37 (release 1.3), cells coloured by unit: engine A red,
 engine B orange, loader A purple, loader B pink, mapper blue, lifting lanes
 green, sequencer yellow, clock buffers and gates black, other logic grey.
 The four window banks are the dark blocks in the west, the map and vector
@@ -84,70 +74,67 @@ SRAMs those under the north edge.
 
 ## Targets and results
 
-Layout figures come from run 29: `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` from a clean checkout of commit `276d036` (release
-1.1's layout, `runs/29-release-1.1.rst`). Bench, coverage and mutant
-figures come from `make verify` on the mended RTL (the content of
-`ffcf358`, `runs/36-repairs.rst`). The main figures of run 29 are in
+Every figure comes from run 37: `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` from a clean checkout with the build inputs of
+`6e3fbc0` (release 1.3, `runs/36-repairs.rst`), its sign-off run and its
+own checks on the final database. The main figures of run 37 are in
 `runs/signoff.csv`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `func` | no negative slack at 1.0 GHz (`clk`) and 250 MHz (`cfg_clk`); goal at least 10 ps | +16.8 ps (SS), +147.2 ps (TT), +214.6 ps (FF) | run 29 |
-| setup, `shift` | no negative slack at 100 MHz | +833.8 ps (SS), +885.4 ps (TT), +913.3 ps (FF) | run 29 |
-| hold, every corner and mode | no negative slack; goal at least 6 ps (the top's flat analysis) | +19.0 ps (SS), +16.0 ps (TT), +7.7 ps (FF), in `func` and `shift` alike | run 29 |
-| predict tile time | at most 42.67 cycles | 42.67 (`workload`) | bench, `ffcf358` |
-| predict tile time, every footprint row at a three-word offset | at most 42.67 cycles, and no cycle past `ceil(256 (tiles - 1) / 6)` | smooth footprints: 42.67 at 8, 64, 120 and 240 tiles wide and 13 by 4, 42.68 at 16 (its lane bound in whole cycles); footprints jumping from tile to tile: 42.67 at 13 by 4, 64, 120 and 240; no late cycle (`offsets`) | bench, `ffcf358` |
-| update tile time | at most 64 cycles | 50.50 (`workload`), 51.51 (`fields`) | bench, `ffcf358` |
-| latency, target to result | at most 14 cycles | 8 | bench, `ffcf358` |
-| synthesised cells | at most 150,000 (1.5 times the locked 100,000) | 143,006 (130,063 buffers and ties aside) | run 29 |
-| die area | at most 54,150 um2, fixed outline | 196.614 x 275.4 um, 54,147.5 um2; 49.17% starting utilization | run 29, floorplan check |
-| gated flops | at least 90% | 98.99% (20,746 of 20,958) | run 29, `scripts/check_cells.py` |
-| SLVT cells | at most 25% | 0.47% (733 of 157,107) | run 29, `scripts/check_cells.py` |
-| port skew | at most 50 ps (`clk`, `func`) | 47.5 ps at SS, 34.6 ps at TT, 26.3 ps at FF (1,511 port registers, mean 441.9 ps at SS) | run 29 |
-| clock tree (own measurement) | none set | `clk` insertion 419.5 to 540.1 ps (mean 476.4, skew 120.5) slow, 266.4 to 341.3 ps (mean 297.1, skew 74.8) fast | run 29, `scripts/clock_report.tcl`, extracted |
-| clock slew at the registers | at most 60 ps at TT | 50.9 ps | run 29 |
-| line and branch coverage | at least 90% | 99.52% lines, 99.32% branches | `make verify`, `c3712c1`, also in CI (`make ci`) |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) | `make verify`, `c3712c1` |
-| idle and Haar standard-cell power | at most 15% and 75% of full load | 5.10% and 61.63% (80.75 mW at full load, 4.12 mW idle, 49.77 mW Haar) | run 29, `scripts/power_ratios.py` |
-| power at full load | none set | 125.2 mW by the sign-off, which adds the SRAMs' stated 29 mW to their Liberty power; 109.75 mW in the hand-off power views, which count the SRAMs at their stated power only | run 29 |
-| static IR drop | at most 3% a rail | 1.19% VDD (8.35 mV), 1.23% VSS (8.62 mV) | run 29 |
-| routing | no router violation, no net above M7 | 0 violations, 0 opens, 0 shorts, 805,128 um of wire | run 29 |
-| routed area | none set | 21,411.0 um2 of standard cells, 6,407.9 um2 of SRAMs (53.37% of the core), 157,107 cells | run 29 |
-| final netlist against the RTL and the synthesised netlist | proved equal | passed both; 32 of 64,261 compare points rest on 20,000 random cycles | run 29 |
-| gate-level simulation | every bench run passes on the final netlist | passed, 24 of 24 items | run 29 |
-| LVS (metal traced to the cells' pins) | clean | passed, 0 of 157,152 nets open | run 29 |
-| DRC | no class beyond a stock block's | passed on the 112 windows that the deck drew of 560 (38,262 markers in 13 rules that stock blocks also break, not judged) | run 29 |
-| electrical | Liberty's and the SDC's limits | passed: worst slew 0.3081 ns at SS (limit 0.32), worst load 20.24 fF at FF (limit 23.04), every port buffered | run 29 |
-| scan flush | every chain shifts | 64 of 64 chains | run 29, `scripts/scan_flush.py` |
-| four-state reset | no control output unknown after reset | passed: 569 samples after release, 6 register reads, on a generic netlist of the RTL | run 29, `make four-state` |
-| hand-off views | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC, power of `workload`, `idle` and `haar` with their activity | built | run 29, `make views` |
+| setup, `func` | no negative slack at 1.0 GHz (`clk`) and 250 MHz (`cfg_clk`); goal at least 10 ps | +16.5 ps (SS), +140.1 ps (TT), +206.9 ps (FF) | run 37 |
+| setup, `shift` | no negative slack at 100 MHz | +828.4 ps (SS), +881.5 ps (TT), +910.5 ps (FF) | run 37 |
+| hold, every corner and mode | no negative slack; goal at least 6 ps (the top's flat analysis) | +18.5 ps (SS), +13.8 ps (TT), +6.4 ps (FF), in `func` and `shift` alike | run 37 |
+| predict tile time | at most 42.67 cycles | 42.67 (`workload`) | run 37, bench |
+| predict tile time, every footprint row at a three-word offset | at most 42.67 cycles, and no cycle past `ceil(256 (tiles - 1) / 6)` | smooth footprints: 42.67 at 8, 64, 120 and 240 tiles wide and 13 by 4, 42.68 at 16 (its lane bound in whole cycles); footprints jumping from tile to tile: 42.67 at 13 by 4, 64, 120 and 240; no late cycle (`offsets`) | run 37, bench |
+| update tile time | at most 64 cycles | 50.50 (`workload`), 51.51 (`fields`) | run 37, bench |
+| latency, target to result | at most 14 cycles | 8 | run 37, bench |
+| synthesised cells | at most 150,000 (1.5 times the locked 100,000) | 142,980 (129,950 buffers and ties aside) | run 37 |
+| die area | at most 54,150 um2, fixed outline | 196.614 x 275.4 um, 54,147.5 um2; 49.49% starting utilization | run 37, floorplan check |
+| gated flops | at least 90% | 98.98% (20,740 of 20,954) | run 37, `scripts/check_cells.py` |
+| SLVT cells | at most 25% | 0.41% (636 of 156,830) | run 37, `scripts/check_cells.py` |
+| port skew | at most 50 ps (`clk`, `func`) | 42.0 ps at SS, 29.9 ps at TT, 22.9 ps at FF (1,510 port registers, mean 467.6 ps at SS) | run 37 |
+| clock tree (own measurement) | none set | `clk` insertion 450.0 to 541.5 ps (mean 503.6, skew 91.5) slow, 285.2 to 340.7 ps (mean 313.7, skew 55.6) fast | run 37, `scripts/clock_report.tcl`, extracted |
+| clock slew at the registers | at most 60 ps at TT | 52.2 ps | run 37 |
+| reset port to `reg_ack` (own check) | at most 1 ns at SS | 93.2 ps | run 37, `make reset-paths` |
+| line and branch coverage | at least 90% | 99.52% lines, 99.32% branches | run 37; also in CI (`make ci`) |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) | run 37 |
+| idle and Haar standard-cell power | at most 15% and 75% of full load | 5.17% and 61.68% (80.54 mW at full load, 4.17 mW idle, 49.68 mW Haar) | run 37, `scripts/power_ratios.py` |
+| power at full load | none set | 124.9 mW by the sign-off, which adds the SRAMs' stated 29 mW to their Liberty power; 109.54 mW in the hand-off power views, which count the SRAMs at their stated power only | run 37 |
+| static IR drop | at most 3% a rail | 1.20% VDD (8.39 mV), 1.24% VSS (8.68 mV) | run 37 |
+| routing | no router violation, no net above M7 | 0 violations, 0 opens, 0 shorts, 823,827 um of wire | run 37 |
+| routed area | none set | 21,561.5 um2 of standard cells, 6,407.9 um2 of SRAMs (53.66% of the core), 156,830 cells | run 37 |
+| final netlist against the RTL and the synthesised netlist | proved equal | passed both; 32 of 64,266 compare points rest on 20,000 random cycles | run 37 |
+| gate-level simulation | every bench run passes on the final netlist | passed, 24 of 24 items | run 37 |
+| LVS (metal traced to the cells' pins) | clean | passed, 0 of 156,848 nets open | run 37 |
+| DRC | no class beyond a stock block's | passed on the 112 windows that the deck drew of 560 (38,566 markers in 15 rules that stock blocks also break, not judged) | run 37 |
+| electrical | Liberty's and the SDC's limits | passed: worst slew 0.285 ns at SS (limit 0.32), worst load 20.39 fF at FF (limit 23.04), every port buffered | run 37 |
+| scan flush | every chain shifts | 64 of 64 chains | run 37, `scripts/scan_flush.py` |
+| four-state reset | no control output unknown after reset | passed: 569 samples after release, 6 register reads, on a generic netlist of the RTL | run 37, `make four-state` |
+| hand-off views | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC, power of `workload`, `idle` and `haar` with their activity | built | run 37, `make views` |
 
 Power of the three workloads at TT on the routed design with extracted
-parasitics (hand-off views of run 29, `power/power.rpt`); the SRAMs are at
+parasitics (hand-off views of run 37, `power/power.rpt`); the SRAMs are at
 their stated power, an estimate:
 
 | bench run | total | sequential | combinational | clock | standard cells | share of full load | SRAMs |
 |---|---|---|---|---|---|---|---|
-| `workload` | 109.75 mW | 25.33 mW | 21.03 mW | 34.39 mW | 80.75 mW | 100% | 29.0 mW |
-| `idle` | 33.12 mW | 0.40 mW | 0.21 mW | 3.51 mW | 4.12 mW | 5.10% | 29.0 mW |
-| `haar` | 78.77 mW | 16.00 mW | 10.49 mW | 23.27 mW | 49.77 mW | 61.63% | 29.0 mW |
+| `workload` | 109.54 mW | 25.37 mW | 20.64 mW | 34.54 mW | 80.54 mW | 100% | 29.0 mW |
+| `idle` | 33.17 mW | 0.40 mW | 0.21 mW | 3.56 mW | 4.17 mW | 5.17% | 29.0 mW |
+| `haar` | 78.68 mW | 16.00 mW | 10.27 mW | 23.40 mW | 49.68 mW | 61.68% | 29.0 mW |
 
 Each comes from the SAIF activity of its bench run, in `power/activity`, whose
 name and SHA-256 checksum `power/manifest.json` gives.
 
-Verdict of run 29: `SIGNOFF PASS mctf: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. Every goal passed (16 of 16).
+Verdict of run 37: `SIGNOFF PASS mctf: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. Every goal passed (26 of 26).
 
 ## Status
 
 The RTL, testbench and test cases at `ffcf358` hold the three repairs and
-their tests, and later commits add bench tests and documents only. `make
-verify` at `c3712c1` passes the bench (16 of 16 items), coverage and
-mutants. Run 37 lays the RTL out anew from a clean checkout
-and signs it off with `signoff/mctf.toml`; until it ends, the last layout
-that was built and judged is release 1.2's (run 33), which has the three
-faults.
+their tests, and later commits add bench tests and documents only. Release
+1.3 is their new layout, signed off by run 37 (`SIGNOFF PASS` in `make
+signoff` and in `make release`). `signoff/pending` holds no row.
 
 Closed:
 
@@ -162,7 +149,7 @@ Closed:
   footprints: every pass that the bank budget allows meets 42.67 cycles a
   tile with no late cycle, in simulation. The sign-off holds 8, 16, 64,
   120 and 240 tiles wide and 13 by 4, and the jump passes at 13 by 4, 64,
-  120 and 240, by goals.
+  120 and 240, by goals, and every one of them passed in run 37.
 * Full RTL at six lanes. Every bench run passes, with 99.52% of lines and
   99.32% of branches covered and mutants caught above their limits (100% of
   all, 90% of control); CI runs coverage and mutants with the bench. The
@@ -178,26 +165,18 @@ Closed:
   at SS, FF and TT, mends slew and setup at SS by threshold voltage without
   a route, and runs again while hold, slew or load is short, fill, GDS and
   the hand-off views with the power of the three workloads.
-* Release 1.1, signed off (run 29, `SIGNOFF PASS` in `make signoff` and
-  `make release`).
+* Release 1.3, the new layout of the mended RTL, signed off (run 37,
+  `SIGNOFF PASS` in `make signoff` and `make release`), with its hand-off
+  views, the integration notes and the unit sizes of the specification
+  taken from it. Release 1.1 was signed off too (run 29).
 
 Open:
 
-* The new layout has no sign-off verdict yet. Run 36 was stopped in its
-  hold ECO's reroute when its sessions ended. Run 37's hold ECO kept
-  every margin of its check after one round and the threshold-voltage step
-  (setup at SS +16.5 ps, hold +18.5 / +6.4 / +13.8 ps at SS / FF / TT), and
-  its final stage ended at 18:04 UTC, with the GDS,
-  the sign-off run and the own checks still to come. Its figures and hand-off views are
-  not in this README, and the integration notes still give the figures of
-  release 1.1's layout (run 29). `make reset-paths` ran on run 37's final
-  database: 93.2 ps from `cfg_rst_n` to `reg_ack` at SS against the 1 ns
-  bound, and FAIL on a bad bound of 1 ps.
 * Release 1.2 is not signed off (`SIGNOFF OPEN mctf_eco1` in run 33, on
   the goal `nets_rerouted`: ECO 1's route rebuilt every signal net after
   three attempts at routing only the changed nets failed,
-  `runs/30-eco1-revision.rst`). The new layout needs no ECO of that kind,
-  so `signoff/pending` holds no row.
+  `runs/30-eco1-revision.rst`). Release 1.3 replaces it and needs no ECO
+  of that kind, so `signoff/pending` holds no row. Nothing else is open.
 
 Known weaknesses, not sign-off items:
 
@@ -213,10 +192,11 @@ Known weaknesses, not sign-off items:
   tile at the worst offsets (bank budget); the 2-wide jump pass takes 43.60.
 * The rule that a register-port reset needs `clk` at least as fast as
   `cfg_clk` is stated (integration notes, Clocks), not designed out.
-* Hold at FF, +7.7 ps in run 29, is 1.7 ps over the 6 ps goal; the hold
-  ECO aims at 14 ps and its full reroute takes about 6 to 7 ps of that.
-  The ECO rebuilds the wiring of every signal net in a round (73.3 min of
-  detailed route in run 29), so its buffers are chosen on wiring that its
+* Hold at FF, +6.4 ps in run 37, is 0.4 ps over the 6 ps goal (run 29:
+  +7.7 ps); the hold ECO aims at 14 ps and its full reroute took 7.6 ps
+  of that in run 37.
+  The ECO rebuilds the wiring of every signal net in a round (2 h 42 min
+  of detailed route in run 37), so its buffers are chosen on wiring that its
   own route then changes, and a round may need a second round or leave a
   miss that the threshold-voltage step cannot mend, as in run 27.
 * The flow's hold repair before the detailed route does not leave the
@@ -227,7 +207,8 @@ Known weaknesses, not sign-off items:
   +5.7 ps; after the detailed route -17.0 ps at FF with 474 under 6 ps,
   and -18.8 ps at SS on one scan input (round 0 and probe reports, not
   committed). With the detailed route and the reroute at about 2.5 h each
-  on this machine, `make signoff` from a clean checkout takes about 8 h.
+  on this machine, `make signoff` from a clean checkout takes about 9 h
+  (run 37: 7 h 33 min to the GDS, then 92 min of sign-off run).
 * Release 1.0's hold at FF has 3.8 ps left inside the block (run 24), under
   the 6 ps that the sign-off now asks for.
 * Mutant survivors in control logic: `u_lift.tgt_tile_end` stuck at 0, whose
@@ -239,8 +220,8 @@ Known weaknesses, not sign-off items:
 * The bench's `edges` run holds `res_ready` at 75% and draws gaps, so its
   one-tile-wide passes do not run with every stream valid, and no committed
   run puts a one-tile-wide update pass first after reset.
-* The RTL proof leaves 32 of 64,261 compare points to random cycles (run
-  29). DRC is judged on 112 of 560 windows. The four-state run uses a
+* The RTL proof leaves 32 of 64,266 compare points to random cycles (run
+  37). DRC is judged on 112 of 560 windows. The four-state run uses a
   generic netlist of the RTL. The SRAMs' power is their stated figure and
   their timing views are typical only.
 
@@ -279,9 +260,11 @@ clock-report`, `make four-state`, `make reset-paths`. `make signoff` builds
 everything from a clean checkout to GDS and runs `signoff run
 signoff/mctf.toml` (output in `build/signoff.log`) beside the hand-off
 views (`build/flow/views`) and the project's own checks on the final
-database. Run 29 took 4 h 42 min at `NUM_CORES=12`, of which 1 h 18 min
-in detailed routing and 1 h 39 min in the hold ECO's one round and its
-threshold-voltage step, and detailed routing needs about 48 GB of memory
+database. Run 37 took 7 h 33 min to the GDS at `NUM_CORES=12`, of which
+2 h 25 min in detailed routing and 3 h 38 min in the hold ECO (its check of
+the routed database, one round with a full reroute of 2 h 42 min, and the
+threshold-voltage step), then 92 min for the sign-off run (run 29: 4 h 42
+min in all, 78 min of detailed routing), and detailed routing needs about 48 GB of memory
 (with swap), in the flow and in the hold ECO alike. The hold ECO
 (`flow/eco_rounds.py`) first checks the detailed route's database at SS,
 FF and TT (round 0): hold, slew and load as after a round, and also setup
