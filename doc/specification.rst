@@ -1064,7 +1064,12 @@ The self-checking testbench (``mctf_tb``) is written from this specification
 and the interface document, not from the RTL. It drives the four streams and
 the register port, compares each result beat with the case, checks the
 handshake and reset rules at the ports, and ends each run with ``BENCH PASS``
-or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
+or ``BENCH FAIL``. Every run prints ``FIGURE cycles``. In every predict pass
+it also checks that no tile's first target beat is taken before the window
+group that the tile's footprint needs at the least has been taken: tile ``k``
+of tile row ``j`` reaches at least column ``c(16k - 17)``, so it needs group
+``floor(c(16k - 17) / 48)`` of row ``j`` or a higher one (section Circular
+addressing), and a target beat is accepted only once its operands are ready.
 
 .. list-table::
    :header-rows: 1
@@ -1093,7 +1098,12 @@ or ``BENCH FAIL``. Every run prints ``FIGURE cycles``.
        (side A 28 to 32 pels right, side B left)
      - ``fields_update_tile_cycles``, ``fields_longest_tile_cycles``
    * - ``stalls``
-     - random gaps on all input streams and ``res_ready`` low 40% of the time
+     - random gaps on all input streams and ``res_ready`` low 40% of the time,
+       and the window stream held back for 2000 cycles before the first beat
+       of each tile row after the first, so that the block finishes the row
+       above and must wait for the next row's groups (the run fails if a gap
+       ends before the block has taken the target beats of every tile of the
+       row above but its last)
      -
    * - ``gaps``
      - target gaps of up to 20 cycles, window gaps, a 5/3 and a Haar predict,
