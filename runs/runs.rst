@@ -354,10 +354,19 @@ tree; area is the standard-cell area over the core.
      - 0
      - 0 router violations
      - 156,830 cells, 21,561.5 um2; ``SIGNOFF PASS``, 28 passed
+   * - 38
+     - ``feb1bb8`` (the RTL of ``ffcf358``)
+     - bench only: ``stalls`` holds the window back 2000 cycles before each tile row after the first, and every predict pass checks each tile's first target beat against its least window group; ``make verify`` 10:26 to 10:32 UTC: every run passed, coverage 99.52% and 99.32%, mutants 100% and 90%; a predict row stride of half the groups fails ``stalls``
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - no synthesis
 
 Records: ``01-first-synthesis.rst`` to ``24-clean-run.rst`` beside this file
 (run 16 is told in run 17's record, run 20 in run 21's, run 23 in run 24's;
 run 25 has no record of its own: the row above is all it showed;
 run 26 is ``26-incremental-eco.rst``, runs 27 and 28 ``27-release-1.1.rst``,
-run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 37 ``36-repairs.rst``), and ``release-1.0.rst``,
+run 29 ``29-release-1.1.rst``, runs 30 and 31 ``30-eco1-revision.rst``, run 32 ``32-release-1.2.rst``, run 33 ``33-release-1.2.rst``, runs 34 to 37 ``36-repairs.rst``, run 38 ``38-row-gap.rst``), and ``release-1.0.rst``,
 ``release-1.1.rst``, ``release-1.2.rst`` and ``release-1.3.rst`` for the releases.

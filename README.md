@@ -17,7 +17,9 @@ RTL, constraints and flow, ended `SIGNOFF PASS mctf: 28 passed`, with every
 goal met (26 of 26) and every own check passed, and `make release` on its
 build ended `SIGNOFF PASS mctf: 29 passed` (`runs/36-repairs.rst`,
 `runs/release-1.3.rst`). Every figure in this README is run 37's, on the
-content of `6e3fbc0`, unless it names another run.
+content of `6e3fbc0`, unless it names another run. Run 38 ran the bench,
+coverage and mutants on the testbench of `feb1bb8` with the same RTL
+(`runs/38-row-gap.rst`).
 
 The three faults, each mended at its cause and each with a bench test that
 fails on release 1.2's RTL and passes now:
@@ -97,8 +99,8 @@ own checks on the final database. The main figures of run 37 are in
 | clock tree (own measurement) | none set | `clk` insertion 450.0 to 541.5 ps (mean 503.6, skew 91.5) slow, 285.2 to 340.7 ps (mean 313.7, skew 55.6) fast | run 37, `scripts/clock_report.tcl`, extracted |
 | clock slew at the registers | at most 60 ps at TT | 52.2 ps | run 37 |
 | reset port to `reg_ack` (own check) | at most 1 ns at SS | 93.2 ps | run 37, `make reset-paths` |
-| line and branch coverage | at least 90% | 99.52% lines, 99.32% branches | run 37; also in CI (`make ci`) |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) | run 37 |
+| line and branch coverage | at least 90% | 99.52% lines, 99.32% branches | runs 37 and 38 alike; also in CI (`make ci`) |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) | runs 37 and 38 alike |
 | idle and Haar standard-cell power | at most 15% and 75% of full load | 5.17% and 61.68% (80.54 mW at full load, 4.17 mW idle, 49.68 mW Haar) | run 37, `scripts/power_ratios.py` |
 | power at full load | none set | 124.9 mW by the sign-off, which adds the SRAMs' stated 29 mW to their Liberty power; 109.54 mW in the hand-off power views, which count the SRAMs at their stated power only | run 37 |
 | static IR drop | at most 3% a rail | 1.20% VDD (8.39 mV), 1.24% VSS (8.68 mV) | run 37 |
@@ -155,7 +157,11 @@ Closed:
   all, 90% of control); CI runs coverage and mutants with the bench. The
   `gaps` run holds a pass's last window group, which no result needs, back
   past its last result, and checks that `busy` falls within 4 `clk` cycles
-  of that beat.
+  of that beat. The `stalls` run holds the window stream back for 2000
+  cycles before each tile row after the first, and every predict pass
+  checks that no tile's first target beat comes before the least window
+  group that its footprint needs; a predict row stride of half a row's
+  groups in `mctf_row_fetch` fails it (run 38, `runs/38-row-gap.rst`).
 * Constraints for `func` and `shift`, and the flow from RTL to GDS with the
   fixed outline, the designed floorplan, scan, clock tree, routing, a
   scripted ECO that checks the detailed route's database first and runs no
@@ -220,6 +226,9 @@ Known weaknesses, not sign-off items:
 * The bench's `edges` run holds `res_ready` at 75% and draws gaps, so its
   one-tile-wide passes do not run with every stream valid, and no committed
   run puts a one-tile-wide update pass first after reset.
+* The `stalls` run's window gaps (run 38) have run on the RTL only:
+  release 1.3's gate-level simulation (run 37) used the testbench of
+  `ffcf358`.
 * The RTL proof leaves 32 of 64,266 compare points to random cycles (run
   37). DRC is judged on 112 of 560 windows. The four-state run uses a
   generic netlist of the RTL. The SRAMs' power is their stated figure and
